@@ -263,8 +263,9 @@ Acquire and release
 
 ``tcN_acq_valid`` is a level. The tensor core raises it with ``tcN_acq_tile`` and
 holds both stable up to and including the cycle in which ``tcN_acq_grant`` is high.
-It may lower it, or present a new request, from the next cycle on. Each tensor core
-has at most one acquire outstanding.
+A level that is still high in the cycle after the grant is a new request. Each tensor
+core has at most one acquire outstanding. The scoreboard stores no request, so a held
+level is granted once.
 
 .. list-table::
    :header-rows: 1
@@ -284,8 +285,8 @@ has at most one acquire outstanding.
      - never granted, sets the out-of-range acquire flag of the partition in every
        cycle it is seen. The core may lower ``tcN_acq_valid`` without a grant only
        in this case.
-   * - acquire held after its grant (up to three cycles)
-     - ignored, not granted a second time
+   * - acquire still high in the cycle after its grant
+     - a new request, for an owned tile it waits for the release
    * - release (``tcN_rel_valid`` high for one cycle) of an owned tile in cycle *R*
      - the tile is free from the scoreboard's cycle *R+2*; see the ownership window
    * - release of a tile that is free, draining or loading, or out of range
@@ -472,8 +473,10 @@ cycle as the clear stays set. A counter counts a drain or load when its last hal
 request is issued.
 
 An access to a core register while the core is in reset completes with ``pslverr``
-high and ``prdata`` zero. An access in progress when the core enters reset completes
-either normally or with ``pslverr`` high. ``ID`` and unlisted addresses complete with
+high and ``prdata`` zero. The APB side sees the core's reset through a two-flop
+synchronizer, so this window starts and ends up to three ``pclk`` cycles after the
+core's own. An access in progress when the core enters reset completes either
+normally or with ``pslverr`` high, and never hangs. ``ID`` and unlisted addresses complete with
 no wait state.
 
 Scan
