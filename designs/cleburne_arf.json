@@ -73,7 +73,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/arf_model.sv",
-  "macros": [],
+  "macros": ["arf_partition"],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings/cleburne_arf.tcl",

@@ -1,0 +1,102 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+LEVEL ?= arf_partition
+BUILD ?= build/$(LEVEL)
+LOGS := $(BUILD)/logs
+KIT := $(BUILD)/kit
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -exit
+TCLSH ?= tclsh
+
+export LEVEL
+export OUT := $(BUILD)
+export KIT_DIR := $(KIT)
+export QT_QPA_PLATFORM := offscreen
+export SYNTH_FILES := $(shell $(TCLSH) flow/design_files.tcl $(LEVEL))
+
+SETTINGS := flow/settings/asap7.tcl flow/settings/$(LEVEL).tcl
+SESSION := flow/common.tcl $(SETTINGS)
+CONSTRAINTS := constraints/$(LEVEL).func.sdc
+
+.PHONY: all synth scan floorplan pdn place check-floorplan ci-flow pins clean-level FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+scan: $(BUILD)/1_scan.odb
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+
+# content stamps
+# a stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
+# so a stage reruns when the content of its inputs changes, not when a file is touched
+define stamp
+$(BUILD)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,kit,$(SETTINGS)))
+$(eval $(call stamp,synth,$(SYNTH_FILES) flow/synth.tcl $(SETTINGS) $(BUILD)/kit.hash))
+$(eval $(call stamp,scan,$(BUILD)/1_synth.v flow/scan.tcl $(SESSION)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_scan.odb flow/floorplan.tcl constraints/$(LEVEL).pins $(CONSTRAINTS) $(SESSION)))
+$(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(SESSION)))
+$(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINTS) $(SESSION)))
+
+# kit
+# run-time copies of the Liberty files, unpacked because abc reads only plain text
+$(KIT)/unpacked: $(BUILD)/kit.hash
+	@rm -rf $(KIT) && mkdir -p $(KIT)
+	@for file in $$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2*; do \
+	  case $$file in \
+	    *.gz) zcat $$file > $(KIT)/$$(basename $$file .gz) ;; \
+	    *) cp $$file $(KIT)/ ;; \
+	  esac; \
+	done
+	@touch $@
+
+# stages
+$(BUILD)/1_synth.v: $(BUILD)/synth.hash | $(KIT)/unpacked
+	@mkdir -p $(LOGS)
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -n 20 $(LOGS)/synth.log; exit 1; }
+	@cat $(BUILD)/reports/synth_summary.txt
+
+$(BUILD)/1_scan.odb: $(BUILD)/scan.hash | $(KIT)/unpacked
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/scan.tcl > $(LOGS)/scan.log 2>&1 || { tail -n 20 $(LOGS)/scan.log; exit 1; }
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.hash | $(KIT)/unpacked
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -n 20 $(LOGS)/floorplan.log; exit 1; }
+	@cat $(BUILD)/reports/floorplan.txt
+
+$(BUILD)/3_pdn.odb: $(BUILD)/pdn.hash | $(KIT)/unpacked
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || { tail -n 20 $(LOGS)/pdn.log; exit 1; }
+
+$(BUILD)/4_place.odb: $(BUILD)/place.hash | $(KIT)/unpacked
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -n 20 $(LOGS)/place.log; exit 1; }
+	@cat $(BUILD)/reports/place_summary.txt
+
+# checks
+check-floorplan: $(BUILD)/4_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+ci-flow:
+	$(MAKE) LEVEL=arf_partition place
+	$(MAKE) LEVEL=arf_partition check-floorplan
+
+# pin order
+# the committed order file is generated from the package, so that it follows ROWS
+pins: constraints/arf_partition.pins
+
+constraints/arf_partition.pins: rtl/arf_pkg.sv flow/pin_order.tcl
+	$(TCLSH) flow/pin_order.tcl rtl/arf_pkg.sv > $@
+
+clean-level:
+	rm -rf $(BUILD)

@@ -1,0 +1,60 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads 8
+
+# threshold flavours
+# flops, ties and synthesis buffers take the first flavour; logic is mapped to LVT alone, which meets
+# the period, and SLVT (ten times the leakage of LVT) is left to timing repair, under the 35% target
+set vt_tags {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+set primary_vt L
+set logic_vts {L}
+
+# liberty by corner
+# gzipped files are unpacked under build/, because abc reads only plain text
+set corner_tags {ss SS ff FF tt TT}
+set lib_groups {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SEQ_%s_%s_nldm_220123 SIMPLE_%s_%s_nldm_211120}
+
+# physical views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set tracks_tcl $platform_dir/openRoad/make_tracks.tcl
+set tapcell_tcl $platform_dir/openRoad/tapcell.tcl
+set rc_tcl $platform_dir/setRC.tcl
+
+# cells kept out of mapping and repair
+# DFFHQx4 has no scan twin, latches are not intended, and scan flops and clock gates come only from the flow or the RTL
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* *DHL* *DLL*}
+
+# scan
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+proc kit_cell {name {vt ""}} {
+  if {$vt eq ""} { set vt $::primary_vt }
+  return ${name}_ASAP7_75t_$vt
+}
+
+proc kit_libs {corner {vts ""}} {
+  if {$vts eq ""} { set vts $::vt_tags }
+  set corner_name [dict get $::corner_tags $corner]
+  set libs {}
+  foreach vt $vts {
+    foreach group $::lib_groups {
+      set stem asap7sc7p5t_[format $group [dict get $::vt_names $vt] $corner_name]
+      if {[file exists $::env(KIT_DIR)/$stem.lib]} {
+        lappend libs $::env(KIT_DIR)/$stem.lib
+      } else {
+        error "kit library $stem.lib is not unpacked in $::env(KIT_DIR)"
+      }
+    }
+  }
+  return $libs
+}
+
+proc kit_lefs {{vts ""}} {
+  if {$vts eq ""} { set vts $::vt_tags }
+  set lefs [list $::tech_lef]
+  foreach vt $vts {
+    lappend lefs $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  return $lefs
+}
