@@ -415,7 +415,9 @@ APB registers
 -------------
 
 APB3 with wait states. Addresses not listed read zero and ignore writes, with
-``pslverr`` low. Writes to read-only registers are ignored.
+``pslverr`` low. Writes to read-only registers are ignored. ``prdata`` is loaded at
+every completion, with the register's value for a read and zero for a write or an
+error, and holds between completions. An APB reset clears it.
 
 .. list-table::
    :header-rows: 1

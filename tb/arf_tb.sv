@@ -746,6 +746,8 @@ module arf_tb;
   } apb_request_t;
 
   apb_request_t apb_requests [$];
+  logic [31:0] prdata_held;
+  bit prdata_known = 1'b0;
   int apb_posted = 0;
   int apb_completed = 0;
   bit apb_paused = 0;
@@ -778,6 +780,9 @@ module arf_tb;
         end
         if (pready !== 1'b1) bench_fail($sformatf("apb access to 0x%03x never completed", request.address));
         apb_judge(request.write, request.address, request.data, prdata, pslverr === 1'b1, waits, first, cycle, apb_first);
+        if (request.write && prdata !== 32'h0) bench_fail($sformatf("prdata 0x%08x at the completion of a write", prdata));
+        prdata_held = prdata;
+        prdata_known = 1'b1;
         apb_completed++;
         @(negedge pclk);
         chain = request.keep && apb_requests.size() > 0;
@@ -786,6 +791,16 @@ module arf_tb;
           penable = 1'b0;
         end
       end
+    end
+  end
+
+  // prdata holds between completions, and an apb reset clears it
+  always @(negedge pclk) begin
+    if (presetn !== 1'b1) begin
+      prdata_known = 1'b0;
+    end else if (prdata_known && pready !== 1'b1 && prdata !== prdata_held) begin
+      bench_fail($sformatf("prdata changed from 0x%08x to 0x%08x between completions", prdata_held, prdata));
+      prdata_held = prdata;
     end
   end
 
@@ -1614,6 +1629,27 @@ module arf_tb;
       post_release(p, j, cycle + 5 + random_below(4));
       wait_cycles(12);
     end
+
+    // two commands on tiles of one partition back to back, an acquire of the second tile
+    // waiting: the first completion must leave the second tile with the collector
+    for (int op = 0; op < 2; op++) begin
+      wait_quiet();
+      p = random_below(PARTITIONS);
+      c = cycle + 2;
+      if (op == 0) begin
+        void'(post_drain(tile_number(p, 0), c));
+        void'(post_drain(tile_number(p, 1), c));
+      end else begin
+        void'(post_load(tile_number(p, 0), c));
+        void'(post_load(tile_number(p, 1), c));
+      end
+      count_before = grant_count[p];
+      post_acquire(p, 1, c + 4);
+      wait_grant(p, count_before, granted);
+      post_release(p, 1, granted + 2);
+      wait_cycles(8);
+    end
+
     wait_quiet();
     apb_read(4 * ADDRESS_DRAINS);
     apb_read(4 * ADDRESS_LOADS);
