@@ -100,3 +100,5 @@ constraints/arf_partition.pins: rtl/arf_pkg.sv flow/pin_order.tcl
 
 clean-level:
 	rm -rf $(BUILD)
+
+include flow/top.mk

@@ -1,0 +1,93 @@
+set top cleburne_arf
+set sdc_func constraints/cleburne_arf.func.sdc
+set sdc_shift constraints/cleburne_arf.shift.sdc
+
+# synthesis
+# the partitions are hardened apart and stay black boxes here
+set rtl_fallback [concat rtl/arf_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/arf_pkg.sv]]
+set blackboxes {arf_partition}
+set flatten 1
+set abc_delay 943
+
+# partition views
+# the partition is linked from its abstract, so every OpenROAD session of the top reads that LEF
+# after the kit's
+set partition arf_partition
+set partition_views build/arf_partition/views
+if {[llength [info procs kit_lefs]] && ![llength [info procs kit_cell_lefs]]} {
+  rename kit_lefs kit_cell_lefs
+  proc kit_lefs {{vts ""}} {
+    return [concat [kit_cell_lefs $vts] [list $::partition_views/$::partition.lef]]
+  }
+}
+
+# scan
+# chains 0 to 3 pass only through the partitions, chain 4 is the top logic
+set scan_enable scan_en
+set scan_input {scan_in[4]}
+set scan_output {scan_out[4]}
+set scan_exclude {}
+set scan_first_stages {*.stage1*}
+
+# floorplan
+set north_row {u_partition0 u_partition1 u_partition2 u_partition3}
+set south_row {u_partition4 u_partition5 u_partition6 u_partition7}
+# the core stops one row short of the north and south edges, so that the edge rails keep their vias
+set edge_margin 0.27
+set strip_depth 2.16
+set halo_y 0.54
+# every partition pin faces an edge strip or the spine, so a channel carries no signal and needs
+# only the halos on its two sides
+set channel_min 2.16
+
+# spine
+# the column stages sit in the spine and every other top cell west of its west end. The count of
+# nets through that end sets the spine height.
+set spine_cells {
+  col_*
+  u_crossbar.column_return_*
+  u_crossbar.gen_column*.u_column.north_*
+  u_crossbar.gen_column*.u_column.south_*
+  u_crossbar.gen_column*.u_column.return_*
+  u_crossbar.gen_column*.u_column.u_*
+}
+set spine_layers {M4 M6}
+set spine_track_derating 0.25
+set spine_track_share 0.7
+
+# west region
+set growth 1.2
+set west_utilization 0.5
+
+# pins
+set edge_pin_layer M5
+set west_pin_layer M4
+set pin_width 0.024
+set pin_depth 0.192
+set west_pins_south {paddr* psel penable pwrite pwdata* prdata* pready pslverr pclk presetn vrf_wr_*}
+set west_pins_spine {vrf_cmd_* clk rst_n scan_clk test_mode scan_en scan_in* scan_out*}
+set west_pins_north {vrf_rd_*}
+set min_layer M1
+set max_layer M7
+set signal_layers M2-M7
+
+# power grid
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+# the widths on M7 to M9 are set for the top's 2.0% share of the static drop, which sign-off ir
+# checks. M8 and M9 repeat at a fifth of the bump pitch, so every pad lies over two straps of
+# each supply.
+set strap_m7 {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7}
+set strap_m8 {-width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5}
+set strap_m9 {-width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5}
+set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_m8_m9 0.114
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# placement
+# the top logic is kept together near its pins rather than spread over the spine's free rows
+set place_density 0.55
+set clock_ports {clk pclk scan_clk}
+set max_fanout 24
