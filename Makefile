@@ -102,3 +102,4 @@ clean-level:
 	rm -rf $(BUILD)
 
 include flow/top.mk
+include flow/ci.mk

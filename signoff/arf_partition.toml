@@ -19,3 +19,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+# port budgets of the partition, derived from the top's in the specification (Timing budget)
+[[timing.port]]
+name = ["tc*"]
+modes = ["func"]
+input_ns = [0.0, 0.653]
+output_ns = [0.0, 0.653]
+
+[[timing.port]]
+name = ["col_*", "sb_acq_grant", "sb_owned*", "sb_busy"]
+modes = ["func"]
+input_ns = [0.0, 0.236]
+output_ns = [0.0, 0.236]
+
+[[timing.port]]
+name = ["sb_acq_valid", "sb_acq_tile*", "sb_rel_valid", "sb_rel_tile*", "sb_error"]
+modes = ["func"]
+output_ns = [0.0, 0.566]
+
+[[timing.port]]
+name = ["rst_n", "scan_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
