@@ -1,0 +1,63 @@
+# Cleburne-ARF
+
+Cleburne-ARF is the accumulator register file and fragment collector of one GPU
+compute unit: one hard macro in ASAP7 at 1.06 GHz (943 ps). Eight hardened
+partitions (`arf_partition`) each hold the FP32 accumulators of the tensor core
+beside them, 12 rows of 256 flops with a tensor read and write port every cycle and
+a 128-bit collector port. The top logic (`cleburne_arf`) moves 4x8 accumulator
+tiles between the partitions and the vector register file through a collector
+crossbar and a transposer, tracks the ownership of the 24 tiles in a hazard
+scoreboard, and has an APB register block.
+
+![Top level after placement](runs/top_place_1.png)
+
+## Status
+
+The design is not signed off. Both levels are placed on their designed floorplans;
+the routed layouts and the whole sign-off runs are in progress, and every miss is
+listed in `signoff/pending`. The figures below come from the runs named in the table
+and recorded in `runs/`.
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, placed, partition | 943 ps, WNS >= 0 | WNS +92.9 ps (ideal clocks) | partition_place_1 |
+| Core clock at SS, placed, top | 943 ps, WNS >= 0 | WNS -38.0 ps (scan_out[3], func) | top_place_1 |
+| Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
+| Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
+| Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
+| Partition utilization | 52% | 52% sized, 43.7% placed before tree and repair | partition_place_1 |
+| Channels between partitions | 12 um at most | 2.5 um | top_place_1 |
+| Spine height | 25.0 um derived minimum | 25.1 um | top_place_1 |
+| SLVT share | 35% of cells at most | 0% | partition_place_1, top_place_1 |
+| Flops behind clock gates | 95% at least | 99.1% partition, 96.6% top (synthesized) | synthesis |
+| Idle power | 15% of full load at most | not measured yet | |
+| Quarter-load power | 38% of full load at most | not measured yet | |
+| Static IR drop at 1.25 x full load | 3% per rail | not measured yet | |
+
+## Building
+
+Everything is rebuilt from the committed files by `make`. `build/` holds every
+result and is not committed.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off function checks of both levels, the partition through placement with its floorplan check, and the early sign-off runs |
+| `make sim` | the twelve testbench runs on the RTL |
+| `make place` | the partition through synthesis, scan, floorplan, power grid and placement |
+| `make top-place` | the top level through placement, with the partition's views |
+| `make model` | the Murphi models of the tile ownership protocol (outside CI) |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the sign-off of both
+levels (only `SIGNOFF PASS` is signed off), and Yosys with `read_slang`, OpenROAD,
+OpenSTA, Verilator, Icarus Verilog and KLayout with the ORFS ASAP7 platform in
+`$FLOW_HOME/platforms/asap7`. `make model` needs `rumur` from Debian's packages.
+
+## Documents
+
+- `doc/specification.rst`: the specification, with the floorplan, clocking, power and IR plan
+- `doc/interface.rst`: ports and registers, cycle by cycle
+- `doc/design_review.rst`: the review of the plan and its fixes
+- `doc/integration.rst`: notes for chip integration
+- `runs/`: the run table and the record of each run that decided something
