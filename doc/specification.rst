@@ -52,15 +52,15 @@ Sizing
 A tile is four rows, that is 4x8 FP32 elements or 1024 bits, and a partition holds
 ``ROWS/4`` tiles. ``ROWS`` is set in ``arf_pkg`` and may be 4, 8 or 12. After the first
 synthesis of the partition it takes the value whose synthesized cell count comes
-nearest the estimate of 22,000 cells per partition. The plan estimates about 8,500 to
-10,000 cells at 8 rows and about 13,000 to 14,500 at 12 rows, so ``ROWS`` is planned at
-12. This choice is provisional until the first synthesis at 8 and 12 rows is recorded
-in ``runs/``. No logic is added to bring the count nearer 22,000.
+nearest the estimate of 22,000 cells per partition. The first synthesis of the
+partition gave 10,250 cells at 8 rows and 14,440 cells at 12 rows (run
+partition_place_1), so ``ROWS`` is 12. No logic is added to bring the count nearer
+22,000, which would serve no function.
 
 Because the collector moves one half-row per cycle, draining a row takes two cycles and
 draining a partition takes ``2*ROWS`` cycles (16 at 8 rows, 24 at 12).
 
-.. list-table:: Sizes at the planned ``ROWS = 12``
+.. list-table:: Sizes at ``ROWS = 12``
    :header-rows: 1
 
    * - Name
@@ -674,34 +674,34 @@ tracks. The spine is therefore at least 450 / (0.7 x 26), about 25 um, high. Sid
 and scan wires are kept few (scan through neighbouring partitions, encoded valids) so
 that it stays near that.
 
-.. list-table:: Outline (estimates until the first synthesis and floorplan runs)
+.. list-table:: Outline at ``ROWS = 12`` (runs partition_place_1 and top_place_1)
    :header-rows: 1
 
    * - Item
      - Rule
-     - ``ROWS = 8``
-     - ``ROWS = 12``
-   * - partition flops
-     - array, port and collector registers
-     - about 2,900
-     - about 3,900
-   * - partition cells (synthesized)
-     - estimate
-     - about 8,500 to 10,000
-     - about 13,000 to 14,500
-   * - partition cell area (synthesized)
-     - scan flop 0.36 um2, logic cell about 0.1 um2
-     - about 1,600 um2
-     - about 2,300 um2
+     - Value
+   * - partition flops and cells (synthesized)
+     - array, port and collector registers and their logic
+     - 3,887 flops, 14,440 cells (10,250 cells at ``ROWS = 8``)
+   * - partition cell area (scan netlist)
+     - synthesized, scan flops swapped in
+     - 2,622.7 um2
    * - partition core
-     - area x 1.2 / 0.52
-     - about 61 x 61 um
-     - about 73 x 73 um
+     - area x 1.2 / 0.52, square
+     - 77.8 x 78.0 um (die 80.0 x 80.2 um)
+   * - spine
+     - 452 nets traced through its west end / (0.70 x 25.82 tracks per um)
+     - 25.1 um (minimum 25.0 um)
+   * - west region
+     - top cell area x 1.2 / 0.50 over the macro height
+     - 32.9 um
+   * - channels and edge strips
+     - halos and port buffer rows
+     - 2.5 um and 2.2 um
    * - macro
-     - height 2 x (partition + 2 um strip) + spine, width west region + four
-       partitions + three channels
-     - about 300 x 150 um
-     - about 350 x 175 um
+     - height 2 x (partition + strip) + spine, width west region + four partitions +
+       channels
+     - 362.9 x 191.4 um
 
 Pins
 ^^^^

@@ -54,9 +54,10 @@ proc spread {pins first last} {
   }
 }
 
-set south_west [concat col_rd_valid [bus col_rd_addr $half_bits] col_wr_valid [bus col_wr_addr $half_bits]]
+# reset and scan pins at the west end, since their far ends lie at the west edge of the macro
+set south_west [concat rst_n scan_en scan_in scan_out col_rd_valid [bus col_rd_addr $half_bits] col_wr_valid [bus col_wr_addr $half_bits]]
 set south_east [concat sb_acq_valid [bus sb_acq_tile $tile_bits] sb_acq_grant sb_rel_valid [bus sb_rel_tile $tile_bits] \
-  [bus sb_owned $local_tiles] sb_busy sb_error rst_n scan_en scan_in scan_out]
+  [bus sb_owned $local_tiles] sb_busy sb_error]
 spread $south_west 0 [llength $north_west]
 set start [llength $north_west]
 for {set element 0} {$element < 4} {incr element} {

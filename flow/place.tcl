@@ -22,7 +22,8 @@ set density [expr {$cell_area / ([$core dx] * double([$core dy])) + $density_mar
 global_placement -timing_driven -density $density
 
 # scan chain
-# one chain in serpentine bands from south to north, each band as high as a stitch is long on average
+# one chain in serpentine bands from north to south, each band as high as a stitch is long on average,
+# so that it ends at the west end of the inner edge beside scan_out
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -35,7 +36,7 @@ foreach inst $flops {
   lassign [$inst getLocation] x y
   set row [expr {int(($y - [$core yMin]) / $band)}]
   set along [expr {$row % 2 ? $x : -$x}]
-  lappend keyed [list $row $along $inst]
+  lappend keyed [list [expr {-$row}] $along $inst]
 }
 set previous [[$block findBTerm $scan_input] getNet]
 set position 0
