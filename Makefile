@@ -19,16 +19,19 @@ SETTINGS := flow/settings/asap7.tcl flow/settings/$(LEVEL).tcl
 SESSION := flow/common.tcl $(SETTINGS)
 CONSTRAINTS := constraints/$(LEVEL).func.sdc
 
-.PHONY: all synth scan floorplan pdn place check-floorplan ci-flow pins clean-level FORCE
+.PHONY: all synth scan floorplan pdn place cts route finish gds signoff-partition check-floorplan ci-flow pins clean-level FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: finish
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/1_scan.odb
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish gds: $(BUILD)/6_final.gds
 
 # content stamps
 # a stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -46,6 +49,9 @@ $(eval $(call stamp,scan,$(BUILD)/1_synth.v flow/scan.tcl $(SESSION)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_scan.odb flow/floorplan.tcl constraints/$(LEVEL).pins $(CONSTRAINTS) $(SESSION)))
 $(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(SESSION)))
 $(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINTS) $(SESSION)))
+$(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/clock_skew.tcl $(CONSTRAINTS) $(SESSION)))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb flow/route.tcl $(CONSTRAINTS) $(SESSION)))
+$(eval $(call stamp,finish,$(BUILD)/5_route.odb flow/finish.tcl flow/clock_skew.tcl $(CONSTRAINTS) $(SESSION)))
 
 # kit
 # run-time copies of the Liberty files, unpacked because abc reads only plain text
@@ -83,6 +89,28 @@ $(BUILD)/4_place.odb: $(BUILD)/place.hash | $(KIT)/unpacked
 	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -n 20 $(LOGS)/place.log; exit 1; }
 	@cat $(BUILD)/reports/place_summary.txt
 
+$(BUILD)/4_cts.odb: $(BUILD)/cts.hash | $(KIT)/unpacked
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -n 20 $(LOGS)/cts.log; exit 1; }
+	@cat $(BUILD)/reports/cts_summary.txt $(BUILD)/reports/cts_skew.txt
+
+$(BUILD)/5_route.odb: $(BUILD)/route.hash | $(KIT)/unpacked
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -n 20 $(LOGS)/route.log; exit 1; }
+	@cat $(BUILD)/reports/grt_summary.txt $(BUILD)/reports/route_summary.txt
+
+# the final database, its views and the GDS
+$(BUILD)/6_final.gds: $(BUILD)/finish.hash | $(KIT)/unpacked
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -n 20 $(LOGS)/finish.log; exit 1; }
+	@cat $(BUILD)/reports/final_summary.txt
+
+# sign-off
+# a whole run of the partition, from its own flow; it takes about an hour
+signoff-partition:
+	$(MAKE) LEVEL=arf_partition finish
+	signoff run signoff/arf_partition.toml --out build/signoff/arf_partition
+
 # checks
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
@@ -103,3 +131,4 @@ clean-level:
 
 include flow/top.mk
 include flow/ci.mk
+include model/model.mk

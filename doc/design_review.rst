@@ -147,8 +147,8 @@ on a second reading of the fixed plan.
        drain of that tile waits forever. A pulse for a draining tile is lost.
      - high
      - ``tcN_acq_valid`` and ``tcN_acq_tile`` are a level held until the grant. The
-       scoreboard stores nothing. A level seen after its grant finds the tile owned and
-       waits, and a level still high in the cycle after the grant is a new request.
+       scoreboard stores nothing and ignores the level until the grant has reached the
+       port, and a level still high in the cycle after the grant is a new request.
      - Run ``ownership`` (an acquire held across a grant and a release, an acquire in
        the first cycle after reset). Murphi pipeline model.
    * - 14

@@ -264,8 +264,9 @@ Acquire and release
 ``tcN_acq_valid`` is a level. The tensor core raises it with ``tcN_acq_tile`` and
 holds both stable up to and including the cycle in which ``tcN_acq_grant`` is high.
 A level that is still high in the cycle after the grant is a new request. Each tensor
-core has at most one acquire outstanding. The scoreboard stores no request, so a held
-level is granted once.
+core has at most one acquire outstanding. The scoreboard stores no request. It ignores
+the level of a tensor core from the cycle after a grant is decided until the grant
+has reached the port, so a held level is granted once.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +294,11 @@ level is granted once.
      - ignored, and sets the partition's release error flag
    * - release and acquire of different tiles in the same cycle
      - both take effect
+   * - release of tile *j* in cycle *a+1* or *a+2*, after the acquire of *j* raised in
+       cycle *a* was taken but before its grant is seen (outside the protocol)
+     - the scoreboard already holds *j* as owned, so the release frees it as usual
+       and sets no flag. The grant still comes in cycle *a+3* and the held level is
+       not granted again. The ownership window is then *a+3* to *R+2*.
 
 The grant for an acquire that waited comes three cycles after the cycle in which the
 scoreboard frees the tile (see below).

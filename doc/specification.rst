@@ -416,10 +416,11 @@ Scoreboard timing.
 The acquire is a level that the tensor core holds up to and including the cycle of
 its grant. It is not stored. A grant decided in scoreboard cycle *s* is seen at the
 port in cycle *s+2*, and the level presented up to then reaches the scoreboard until
-cycle *s+3*. By then the tile is owned, and a release cannot free it before the core has
-seen the grant, so the level seen in those cycles waits like any acquire of an owned tile
-and is never granted twice. A level still high at the port in the cycle after the grant
-is a new request.
+cycle *s+3*. The scoreboard ignores the acquire of that partition in cycles *s+1* to
+*s+3*. Without this, a release presented before the grant reaches the port would free
+the tile while the stale level is still seen, and the tile would be granted a second
+time (a counterexample of the pipeline model, see the ownership model section). A level
+still high at the port in the cycle after the grant is a new request.
 
 A tile is freed when the last request of its drain or load is issued, not when the
 request completes. The last collector access still reaches the array at least one

@@ -89,6 +89,8 @@ module arf_scoreboard
   logic [TILES-1:0] tile_collector;
   logic [PARTITIONS-1:0] partition_match;
   logic [LOCAL_TILES-1:0] local_match;
+  logic [PARTITIONS-1:0] grant_hold1;
+  logic [PARTITIONS-1:0] grant_hold2;
   logic [PARTITIONS-1:0] acquire_seen;
   logic [PARTITIONS-1:0] acquire_win;
   logic [PARTITIONS-1:0] partition_busy;
@@ -96,9 +98,10 @@ module arf_scoreboard
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_partition
     localparam int FIRST = p * LOCAL_TILES;
 
-    // the level is still seen for three cycles after the decision, but the tile is owned by then,
-    // and a release cannot free it before the core has seen the grant, so nothing is stored
-    assign acquire_seen[p] = acquire_valid[p];
+    // the core holds its acquire level until it sees the grant, two cycles after the decision, so
+    // the level is ignored for three cycles after a grant: a release that reaches the scoreboard
+    // before the grant reaches the port would otherwise let the stale level take the tile again
+    assign acquire_seen[p] = acquire_valid[p] & ~(acquire_grant[p] | grant_hold1[p] | grant_hold2[p]);
     assign acquire_error[p] = acquire_seen[p] & ({1'b0, acquire_tile[p]} >= (TB + 1)'(LOCAL_TILES));
 
     for (genvar j = 0; j < LOCAL_TILES; j++) begin : gen_tile
@@ -188,10 +191,14 @@ module arf_scoreboard
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acquire_grant <= '0;
+      grant_hold1 <= '0;
+      grant_hold2 <= '0;
       owned <= '0;
       busy <= '0;
     end else begin
       acquire_grant <= acquire_win;
+      grant_hold1 <= acquire_grant;
+      grant_hold2 <= grant_hold1;
       owned <= tile_owned;
       busy <= partition_busy;
     end

@@ -1191,6 +1191,19 @@ module arf_tb;
     post_release(p, COLLECTOR_TILE, granted + 6);
     wait_cycles(10);
 
+    // release before the grant reaches the port, a counterexample of the pipeline model: the
+    // tile is freed without a flag, the grant still comes in a+3, the held level is not
+    // granted again, and only accesses up to R+2 are honoured
+    count_before = grant_count[p];
+    a = cycle + 2;
+    post_acquire(p, COLLECTOR_TILE, a);
+    post_release(p, COLLECTOR_TILE, a + 1);
+    wait_grant(p, count_before, granted);
+    plan_access(granted, p, -1, 4 * COLLECTOR_TILE);
+    plan_access(granted + 1, p, 4 * COLLECTOR_TILE, -1);
+    wait_cycles(12);
+    if (grant_count[p] != count_before + 1) bench_fail($sformatf("tc%0d granted %0d times for one held acquire", p, grant_count[p] - count_before));
+
     // releases of a free tile and of an out-of-range tile
     post_release(0, 1, cycle + 2);
     post_release(7, (1 << TB) - 1, cycle + 2);
