@@ -132,3 +132,4 @@ clean-level:
 include flow/top.mk
 include flow/ci.mk
 include model/model.mk
+include flow/checks.mk
