@@ -1644,22 +1644,24 @@ module arf_tb;
     end
 
     // two commands on tiles of one partition back to back, an acquire of the second tile
-    // waiting: the first completion must leave the second tile with the collector
-    for (int op = 0; op < 2; op++) begin
+    // waiting: the first completion must leave the second tile with the collector, for every
+    // tile of every partition as the second one
+    for (int pair = 0; pair < 2 * PARTITIONS * LOCAL_TILES; pair++) begin
       wait_quiet();
-      p = random_below(PARTITIONS);
+      p = (pair / 2) / LOCAL_TILES;
+      j = ((pair / 2) % LOCAL_TILES + 1) % LOCAL_TILES;
       c = cycle + 2;
-      if (op == 0) begin
-        void'(post_drain(tile_number(p, 0), c));
-        void'(post_drain(tile_number(p, 1), c));
+      if (pair % 2 == 0) begin
+        void'(post_drain(tile_number(p, (pair / 2) % LOCAL_TILES), c));
+        void'(post_drain(tile_number(p, j), c));
       end else begin
-        void'(post_load(tile_number(p, 0), c));
-        void'(post_load(tile_number(p, 1), c));
+        void'(post_load(tile_number(p, (pair / 2) % LOCAL_TILES), c));
+        void'(post_load(tile_number(p, j), c));
       end
       count_before = grant_count[p];
-      post_acquire(p, 1, c + 4);
+      post_acquire(p, j, c + 4);
       wait_grant(p, count_before, granted);
-      post_release(p, 1, granted + 2);
+      post_release(p, j, granted + 2);
       wait_cycles(8);
     end
 
