@@ -49,7 +49,7 @@ $(eval $(call stamp,scan,$(BUILD)/1_synth.v flow/scan.tcl $(SESSION)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_scan.odb flow/floorplan.tcl constraints/$(LEVEL).pins $(CONSTRAINTS) $(SESSION)))
 $(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(SESSION)))
 $(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINTS) $(SESSION)))
-$(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/clock_skew.tcl $(CONSTRAINTS) $(SESSION)))
+$(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/clock_skew.tcl flow/scan_order.tcl $(CONSTRAINTS) $(SESSION)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb flow/route.tcl $(CONSTRAINTS) $(SESSION)))
 $(eval $(call stamp,finish,$(BUILD)/5_route.odb flow/finish.tcl flow/clock_skew.tcl $(CONSTRAINTS) $(SESSION)))
 

@@ -8,14 +8,16 @@ PARTITION_BUILD := build/arf_partition
 PARTITION_VIEWS := $(PARTITION_BUILD)/views
 PARTITION_ENV := LEVEL=arf_partition OUT=$(PARTITION_BUILD) KIT_DIR=$(PARTITION_BUILD)/kit
 
-# the partition stage that the views come from, and whether it has its clock tree yet
-ABSTRACT_SOURCE ?= 4_place
-ABSTRACT_CLOCK ?= ideal
+# the partition stage that the views come from, and whether it has its clock tree yet. The final
+# partition is taken once it exists, with the insertion delay of its own tree.
+ABSTRACT_SOURCE ?= $(if $(wildcard $(PARTITION_BUILD)/6_final.odb),6_final,4_place)
+ABSTRACT_CLOCK ?= $(if $(filter 6_final,$(ABSTRACT_SOURCE)),propagated,ideal)
 ABSTRACT_ENV := $(PARTITION_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_CLOCK=$(ABSTRACT_CLOCK)
 ABSTRACT_INPUTS := $(PARTITION_BUILD)/$(ABSTRACT_SOURCE).odb flow/top/abstract.tcl constraints/arf_partition.func.sdc \
   flow/common.tcl flow/settings/asap7.tcl flow/settings/arf_partition.tcl
 
-TOP_TARGETS := top-abstract top-floorplan top-pdn top-place top-bumps check-floorplan-top
+TOP_TARGETS := top-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-finish top-gds \
+  top-bumps top-power-sources check-floorplan-top signoff-top
 .PHONY: $(TOP_TARGETS)
 
 ifneq ($(LEVEL),$(TOP_LEVEL))
@@ -24,6 +26,11 @@ top-abstract: $(PARTITION_VIEWS)/arf_partition.lef $(foreach corner,ss tt ff,$(P
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
+top-cts: $(TOP_BUILD)/5_1_cts.odb
+top-grt: $(TOP_BUILD)/5_2_grt.odb
+top-route: $(TOP_BUILD)/5_3_route.odb
+top-finish: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
 
 # partition views
 # each corner is written in a session of its own, since with several corners loaded every view
@@ -59,10 +66,66 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(PARTITION_VIEWS)/arf_partitio
 	$(TOP_ENV) $(OPENROAD) flow/top/place.tcl > $(TOP_LOGS)/place.log 2>&1 || { tail -n 20 $(TOP_LOGS)/place.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/place_summary.txt
 
+# clock tree, routing and finish
+# every stage from the tree on is timed at the slow and fast corners with the partition's views
+TOP_TIMING := $(TOP_SESSION) flow/top/corners.tcl flow/top/reports.tcl constraints/$(TOP_LEVEL).func.sdc \
+  $(foreach corner,ss ff,$(PARTITION_VIEWS)/arf_partition_$(corner).lib)
+
+$(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/4_place.odb flow/top/cts.tcl $(TOP_TIMING)
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) $(OPENROAD) flow/top/cts.tcl > $(TOP_LOGS)/cts.log 2>&1 || { tail -n 20 $(TOP_LOGS)/cts.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/cts_summary.txt $(TOP_BUILD)/reports/cts_clock.txt
+
+$(TOP_BUILD)/5_2_grt.odb: $(TOP_BUILD)/5_1_cts.odb flow/top/global_route.tcl $(TOP_TIMING)
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) $(OPENROAD) flow/top/global_route.tcl > $(TOP_LOGS)/grt.log 2>&1 || { tail -n 20 $(TOP_LOGS)/grt.log; exit 1; }
+	@grep -i overflow $(TOP_BUILD)/reports/grt.log | tail -n 3
+	@cat $(TOP_BUILD)/reports/grt_summary.txt
+
+$(TOP_BUILD)/5_3_route.odb: $(TOP_BUILD)/5_2_grt.odb flow/top/route.tcl $(TOP_SESSION)
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) $(OPENROAD) flow/top/route.tcl > $(TOP_LOGS)/route.log 2>&1 || { tail -n 20 $(TOP_LOGS)/route.log; exit 1; }
+	@grep -E 'DRT-0199|Number of violations' $(TOP_LOGS)/route.log | tail -n 2
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_route.odb flow/top/finish.tcl $(TOP_TIMING)
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) $(OPENROAD) flow/top/finish.tcl > $(TOP_LOGS)/finish.log 2>&1 || { tail -n 20 $(TOP_LOGS)/finish.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/final_summary.txt $(TOP_BUILD)/reports/final_clock.txt
+
+# gds
+# cells stay instances of the kit's layouts, and the partition's own GDS is merged in
+KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# the technology file names its LEFs from the DEF's folder, or the GDS loses its vias
+$(TOP_BUILD)/klayout.lyt: $(PARTITION_VIEWS)/arf_partition.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(KIT_LEFS) $< --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(PARTITION_BUILD)/6_final.gds
+	klayout -zz -rd design_name=$(TOP_LEVEL) -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(KIT_GDS) $(PARTITION_BUILD)/6_final.gds" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -n 20 $(TOP_LOGS)/gds.log; rm -f $@; exit 1; }
+
+# sign-off
+# the run takes the final partition views, and the partition's own run must have passed drc and
+# lvs on the same GDS before the top can trust it
+signoff-top:
+	$(MAKE) top-abstract top-gds ABSTRACT_SOURCE=6_final ABSTRACT_CLOCK=propagated
+	$(MAKE) top-power-sources
+	signoff run signoff/$(TOP_LEVEL).toml --out build/signoff/$(TOP_LEVEL)
+
 # bump positions
 # the generated list is committed, so that the sign-off configuration can take it as its sources
 top-bumps: $(TOP_BUILD)/3_pdn.odb flow/top/bumps.tcl
 	$(TOP_ENV) $(OPENROAD) flow/top/bumps.tcl
+
+# TOML has no include, so the list is pasted as the [power] table, which ends the configuration
+top-power-sources: flow/top/bumps.toml
+	sed -i '/^\[power\]$$/,$$d' signoff/$(TOP_LEVEL).toml
+	{ echo '[power]'; cat flow/top/bumps.toml; } >> signoff/$(TOP_LEVEL).toml
 
 # checks
 check-floorplan-top: $(TOP_BUILD)/4_place.odb

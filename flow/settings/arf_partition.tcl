@@ -39,3 +39,24 @@ set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # placement
 set density_margin 0.06
 set max_fanout 24
+
+# clock tree and repair
+# the SDC already holds the 8 ps hold uncertainty; the hold margin covers the 4 to 6 ps by which
+# hold inside the block reads worse in flat timing at the top
+set setup_margin 20
+set hold_margin 5
+set hold_buffer_percent 30
+# a delay chain of the tree loses its last buffer while its registers lie this far after the mean
+set delay_trim 8
+
+# routing
+# the clock keeps to the layers on which its tree was estimated, away from the array's data wiring
+set clock_layers M4-M6
+
+# the array's read trees crowd M2 and M3, which the first routes left at 54% and 59% of their
+# tracks with M6 nearly empty, so global routing reserves more of the lower layers
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.1}
+# detailed routing starts only from a global route whose slack lies above these
+set grt_setup_floor -10
+set grt_hold_floor -5
+set route_iterations 40

@@ -58,3 +58,52 @@ proc kit_lefs {{vts ""}} {
   }
   return $lefs
 }
+
+# slow and fast corners in one session, for repair of setup and hold together
+proc load_corners {} {
+  foreach lef [kit_lefs] {
+    read_lef $lef
+  }
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib [kit_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# clock tree
+# the platform's clock wire estimate is 51 ohm/um, while M5, where the trunks run, has 19
+set clock_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+
+# port buffers
+set input_buffer BUFx2_ASAP7_75t_L
+set output_buffer BUFx4_ASAP7_75t_L
+
+# hold repair
+# the delay cells are freed from the platform's ban on fractional drives for hold repair alone
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# finishing
+# the decap cells carry M1 shapes, which would break spacing to wires that are already routed, so
+# only plain fillers go in after routing, one set in each threshold flavour to match the implants
+set fill_cells {}
+foreach vt $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells {FILLER* TAPCELL*}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set stream_script $::env(FLOW_HOME)/util/def2stream.py
+
+proc kit_gds {{vts ""}} {
+  if {$vts eq ""} { set vts $::vt_tags }
+  set files {}
+  foreach vt $vts {
+    lappend files $::platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+  }
+  return $files
+}

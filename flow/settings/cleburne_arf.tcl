@@ -90,4 +90,36 @@ set bump_pad 16.0
 # the top logic is kept together near its pins rather than spread over the spine's free rows
 set place_density 0.55
 set clock_ports {clk pclk scan_clk}
+set case_ports {test_mode scan_en}
 set max_fanout 24
+
+# timing corners
+# setup is repaired at the slow corner and hold at the fast one, in one session
+set repair_corners {ss ff}
+set setup_margin 10
+set hold_margin 3
+# every tensor and VRF input has a minimum input delay of zero against the registers' mean arrival,
+# and with 5% derates on about 300 ps of latency each bit needs its own delay cell
+set hold_cells {*/HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
+
+# clock tree
+# the platform's clock wire estimate is 51 ohm/um, where M5, on which the trunk runs, has 19
+set clock_wire_layer M5
+set clock_layers M4-M7
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# the tree builder takes the partition pins and the clock gates as macro sinks. Clusters of two
+# within the spine's height pair each north partition pin with the south one across from it.
+set macro_cluster_size 2
+set macro_cluster_diameter 30
+# each partition pin is moved to within this of its target, one delay buffer at a time
+set clock_trim_tolerance 8
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+
+# routing
+set route_adjustment 0.25
+set route_iterations 64
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,44 @@
+source flow/common.tcl
+source flow/top/corners.tcl
+source flow/top/reports.tcl
+read_db $out/5_1_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_layers
+set_routing_layers -clock $clock_layers
+set_dont_use $dont_use
+set reports $out/reports
+
+# global route
+# any overflow stops the stage here, before detailed routing
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+pin_access
+tee -file $reports/grt.log {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose}
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use [get_lib_cells */BUF*]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_use [get_lib_cells */BUF*]
+set_dont_use $dont_use
+
+# legalize the repairs and route their nets again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -global_routing
+report_clock_arrivals $reports/grt_clock.txt
+report_stage grt
+write_guides $out/route.guide
+write_checkpoint 5_2_grt
+
+# congestion map
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Routing Congestion} true} $reports/grt_congestion.png

@@ -1,0 +1,93 @@
+Runs
+====
+
+Each run that decided something has a record beside this table, with the tool's own
+lines, the diagnosis and the figures before and after. WNS is setup at SS and hold is
+at FF, both with 5% derates and the specification's uncertainty. Runs marked scratch
+were made in a scratch build folder from the committed scripts of their commit or of
+the record's description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC (router)
+     - Cell area
+   * - partition_place_1
+     - partition
+     - placement (ideal clocks)
+     - +92.9 ps
+     - 0
+     - -7.3 ps (SS, ideal)
+     - not run
+     - not run
+     - 2,657 um2 (43.7%)
+   * - partition_cts_1 (scratch)
+     - partition
+     - clock tree, repair
+     - -88.8 ps
+     - not recorded
+     - -15.7 ps
+     - not run
+     - not run
+     - 43.7% before hold cells
+   * - partition_cts_2 (scratch)
+     - partition
+     - clock tree, repair
+     - -0.8 ps
+     - not recorded
+     - -1.4 ps
+     - not run
+     - not run
+     - 50.0%
+   * - partition_cts_3 (scratch)
+     - partition
+     - clock tree, repair
+     - +14.8 ps
+     - 0
+     - +5.2 ps
+     - not run
+     - not run
+     - 49.2%
+   * - partition_route_1 (scratch)
+     - partition
+     - detailed route, stopped
+     - +17.1 ps (global route)
+     - 0
+     - +5.1 ps
+     - 0
+     - 8,370 after the first pass
+     - 49.2%
+   * - partition_route_2 (scratch)
+     - partition
+     - GDS, whole sign-off run
+     - +18.0 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - 3,001 um2 (49.4%)
+   * - top_place_1
+     - top
+     - placement (ideal clocks)
+     - -38.0 ps
+     - -38.0 ps
+     - not run
+     - not run
+     - not run
+     - 3,182 um2 of top cells
+   * - top_cts_1 (scratch)
+     - top
+     - clock tree, global route
+     - -114.3 ps
+     - -201.3 ps
+     - -23.7 ps
+     - 0
+     - not run
+     - not recorded

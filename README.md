@@ -13,25 +13,29 @@ scoreboard, and has an APB register block.
 
 ## Status
 
-The design is not signed off. Both levels are placed on their designed floorplans;
-the routed layouts and the whole sign-off runs are in progress, and every miss is
-listed in `signoff/pending`. The figures below come from the runs named in the table
-and recorded in `runs/`.
+The design is not signed off. The partition is routed to GDS with no router
+violation, and its first whole sign-off run passes timing (setup and hold in both
+modes at every corner), equivalence, LVS, coverage and the bench, and fails on
+electrical (slew and port buffers); that layout was built in a scratch folder from
+the committed scripts, not yet by `make` from a clean checkout. The top level has its
+clock tree and a global route with no overflow, but misses timing and is not routed.
+Every miss stands in `signoff/pending`. The figures below come from the runs named in
+the table and recorded in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed, partition | 943 ps, WNS >= 0 | WNS +92.9 ps (ideal clocks) | partition_place_1 |
-| Core clock at SS, placed, top | 943 ps, WNS >= 0 | WNS -38.0 ps (scan_out[3], func) | top_place_1 |
+| Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +18.0 ps, hold +4.9 ps | partition_route_2 |
+| Core clock, top, global route | 943 ps at SS, hold at FF | WNS -114.3 ps, hold -23.7 ps | top_cts_1 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
-| Partition utilization | 52% | 52% sized, 43.7% placed before tree and repair | partition_place_1 |
+| Partition utilization | 52% | 49.4% after routing | partition_route_2 |
 | Channels between partitions | 12 um at most | 2.5 um | top_place_1 |
 | Spine height | 25.0 um derived minimum | 25.1 um | top_place_1 |
-| SLVT share | 35% of cells at most | 0% | partition_place_1, top_place_1 |
-| Flops behind clock gates | 95% at least | 99.1% partition, 96.6% top (synthesized) | synthesis |
-| Idle power | 15% of full load at most | not measured yet | |
-| Quarter-load power | 38% of full load at most | not measured yet | |
+| SLVT share | 35% of cells at most | 1.8% of the partition's cells (320 of 17,459) | partition_route_2 |
+| Flops behind clock gates | 95% at least | 98.7% over the macro | scripts/check_targets.tcl, placed netlists |
+| Idle power | 15% of full load at most | 1.6% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
+| Quarter-load power | 38% of full load at most | 18.8% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
 | Static IR drop at 1.25 x full load | 3% per rail | not measured yet | |
 
 ## Building
@@ -43,7 +47,9 @@ result and is not committed.
 |---|---|
 | `make ci` | the test command: sign-off function checks of both levels, the partition through placement with its floorplan check, and the early sign-off runs |
 | `make sim` | the twelve testbench runs on the RTL |
-| `make place` | the partition through synthesis, scan, floorplan, power grid and placement |
+| `make place`, `make finish` | the partition through placement, and on to its routed database and GDS |
+| `make signoff-partition`, `make signoff-top` | the whole sign-off run of each level |
+| `make checks` | the project's own checks beside sign-off (four-state run, scan shift, flat timing, power windows, targets) |
 | `make top-place` | the top level through placement, with the partition's views |
 | `make model` | the Murphi models of the tile ownership protocol (outside CI) |
 
