@@ -51,7 +51,8 @@ partition_route_1::
 The whole sign-off run (``signoff run`` on a copy of the partition's configuration
 whose ``[files]`` point at this scratch database) passed lock, placement, size,
 structure, grid, design, crossings, equiv, rtl, bench, coverage, parasitics, slack
-(30 of 30 items: setup and hold in both modes at every corner), corners and lvs.
+(30 of 30 items: setup and hold in both modes at every corner), corners, lvs,
+routing, exceptions, constrained, clocks (port registers and clock slew) and sdc.
 Electrical failed::
 
    fail slew/func/SS: 33 pins over; worst place1085/A 0.339 ns (at most 0.32)
@@ -61,9 +62,8 @@ Electrical failed::
 The six ports drive the partition clock gate's enable directly. The flow buffers
 ports in the placement stage, but these nets were left unbuffered, which is the next
 fix of the place stage. The 33 slew misses are 20 ps over the SS limit on
-placement buffers. The checks still running when this record was written (gate-level
-simulation, mutants, power, IR drop, DRC, routing, clocks, SDC and exceptions) are in
-``signoff/pending`` as not yet judged. The database was built in a scratch folder, so
+placement buffers. Gate-level simulation, mutants, power, IR drop and DRC were still
+running when the session ended, so they were not judged in this run. The database was built in a scratch folder, so
 this is not yet the result of ``make`` on a clean checkout.
 
 .. image:: partition_route_2.png

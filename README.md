@@ -15,7 +15,7 @@ scoreboard, and has an APB register block.
 
 The design is not signed off. The partition is routed to GDS with no router
 violation, and its first whole sign-off run passes timing (setup and hold in both
-modes at every corner), equivalence, LVS, coverage and the bench, and fails on
+modes at every corner), clocks, routing, equivalence, LVS, coverage and the bench, and fails on
 electrical (slew and port buffers); that layout was built in a scratch folder from
 the committed scripts, not yet by `make` from a clean checkout. The top level has its
 clock tree and a global route with no overflow, but misses timing and is not routed.
