@@ -19,7 +19,7 @@ SETTINGS := flow/settings/asap7.tcl flow/settings/$(LEVEL).tcl
 SESSION := flow/common.tcl $(SETTINGS)
 CONSTRAINTS := constraints/$(LEVEL).func.sdc
 
-.PHONY: all synth scan floorplan pdn place cts route finish gds signoff-partition check-floorplan ci-flow pins clean-level FORCE
+.PHONY: all synth scan floorplan pdn place cts route finish gds views signoff signoff-partition check-floorplan ci-flow pins clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -110,6 +110,23 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.hash | $(KIT)/unpacked
 signoff-partition:
 	$(MAKE) LEVEL=arf_partition finish
 	signoff run signoff/arf_partition.toml --out build/signoff/arf_partition
+
+# hand-off views
+# GDS, LEF, Liberty, netlist and SPEF of the level, from its final database
+views:
+ifeq ($(LEVEL),cleburne_arf)
+	$(MAKE) LEVEL=arf_partition top-views top-gds
+else
+	$(MAKE) LEVEL=arf_partition finish
+	$(MAKE) LEVEL=arf_partition top-abstract ABSTRACT_SOURCE=6_final ABSTRACT_CLOCK=propagated
+endif
+	@ls -1 $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/views/*.lef $(BUILD)/views/*.lib
+
+# both levels to sign-off, with the power and IR reports of the three workloads
+signoff:
+	$(MAKE) signoff-partition
+	$(MAKE) signoff-top
+	$(MAKE) checks
 
 # checks
 check-floorplan: $(BUILD)/4_place.odb

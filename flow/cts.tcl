@@ -43,7 +43,7 @@ restitch_scan_chain $scan_input $scan_output $out/reports/cts_scan_chain.txt
 # case lifted for this step alone, repair gives it a buffer tree under the fanout limit
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # propagated constraints

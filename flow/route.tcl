@@ -20,13 +20,21 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/grt_cong
 estimate_parasitics -global_routing
 set grt_wns [sta::worst_slack -max]
 set grt_hold [sta::worst_slack -min]
-repair_design
+global_route -start_incremental
+
+# electrical repair
+# extracted slews read up to 6% above the global-route estimate, so repair keeps a margin, and
+# scan_en is repaired with its case analysis lifted, as in the tree stage
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# timing repair
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement -verbose

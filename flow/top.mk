@@ -16,7 +16,7 @@ ABSTRACT_ENV := $(PARTITION_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_CLO
 ABSTRACT_INPUTS := $(PARTITION_BUILD)/$(ABSTRACT_SOURCE).odb flow/top/abstract.tcl constraints/arf_partition.func.sdc \
   flow/common.tcl flow/settings/asap7.tcl flow/settings/arf_partition.tcl
 
-TOP_TARGETS := top-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-finish top-gds \
+TOP_TARGETS := top-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-finish top-gds top-views \
   top-bumps top-power-sources check-floorplan-top signoff-top
 .PHONY: $(TOP_TARGETS)
 
@@ -85,7 +85,7 @@ $(TOP_BUILD)/5_2_grt.odb: $(TOP_BUILD)/5_1_cts.odb flow/top/global_route.tcl $(T
 $(TOP_BUILD)/5_3_route.odb: $(TOP_BUILD)/5_2_grt.odb flow/top/route.tcl $(TOP_SESSION)
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_ENV) $(OPENROAD) flow/top/route.tcl > $(TOP_LOGS)/route.log 2>&1 || { tail -n 20 $(TOP_LOGS)/route.log; exit 1; }
-	@grep -E 'DRT-0199|Number of violations' $(TOP_LOGS)/route.log | tail -n 2
+	@cat $(TOP_BUILD)/reports/route_summary.txt
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_route.odb flow/top/finish.tcl $(TOP_TIMING)
 	@mkdir -p $(TOP_LOGS)
@@ -109,6 +109,21 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(PA
 	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -n 20 $(TOP_LOGS)/gds.log; rm -f $@; exit 1; }
 
+# macro views
+# the macro's own abstract and timing views, one corner a session as for the partition
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_ENV := $(TOP_ENV) ABSTRACT_SOURCE=6_final ABSTRACT_CLOCK=propagated
+
+top-views: $(TOP_VIEWS)/$(TOP_LEVEL).lef $(foreach corner,ss ff,$(TOP_VIEWS)/$(TOP_LEVEL)_$(corner).lib)
+
+$(TOP_VIEWS)/$(TOP_LEVEL).lef: $(TOP_BUILD)/6_final.odb flow/top/abstract.tcl
+	$(TOP_VIEW_ENV) VIEW=lef $(OPENROAD) flow/top/abstract.tcl > $(TOP_LOGS)/abstract_lef.log 2>&1 \
+	  || { tail -n 20 $(TOP_LOGS)/abstract_lef.log; exit 1; }
+
+$(TOP_VIEWS)/$(TOP_LEVEL)_%.lib: $(TOP_BUILD)/6_final.odb flow/top/abstract.tcl $(PARTITION_VIEWS)/arf_partition_%.lib
+	$(TOP_VIEW_ENV) VIEW=$* $(OPENROAD) flow/top/abstract.tcl > $(TOP_LOGS)/abstract_$*.log 2>&1 \
+	  || { tail -n 20 $(TOP_LOGS)/abstract_$*.log; exit 1; }
+
 # sign-off
 # the run takes the final partition views, and the partition's own run must have passed drc and
 # lvs on the same GDS before the top can trust it
@@ -122,10 +137,12 @@ signoff-top:
 top-bumps: $(TOP_BUILD)/3_pdn.odb flow/top/bumps.tcl
 	$(TOP_ENV) $(OPENROAD) flow/top/bumps.tcl
 
-# TOML has no include, so the list is pasted as the [power] table, which ends the configuration
+# the list is pasted as the [power] table, after the full-load window of the workload run, and ends
+# the configuration
 top-power-sources: flow/top/bumps.toml
 	sed -i '/^\[power\]$$/,$$d' signoff/$(TOP_LEVEL).toml
-	{ echo '[power]'; cat flow/top/bumps.toml; } >> signoff/$(TOP_LEVEL).toml
+	{ echo '[power]'; echo 'from_ns = "full_start_ns"'; echo 'to_ns = "full_end_ns"'; cat flow/top/bumps.toml; } \
+	  >> signoff/$(TOP_LEVEL).toml
 
 # checks
 check-floorplan-top: $(TOP_BUILD)/4_place.odb

@@ -32,16 +32,16 @@ the record's description.
      - partition
      - clock tree, repair
      - -88.8 ps
-     - not recorded
+     - -136.5 ps
      - -15.7 ps
      - not run
      - not run
-     - 43.7% before hold cells
+     - 51.7%
    * - partition_cts_2 (scratch)
      - partition
      - clock tree, repair
      - -0.8 ps
-     - not recorded
+     - -0.8 ps
      - -1.4 ps
      - not run
      - not run

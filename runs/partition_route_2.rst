@@ -48,22 +48,27 @@ partition_route_1::
      -
      - 0
 
-The whole sign-off run (``signoff run`` on a copy of the partition's configuration
-whose ``[files]`` point at this scratch database) passed lock, placement, size,
-structure, grid, design, crossings, equiv, rtl, bench, coverage, parasitics, slack
-(30 of 30 items: setup and hold in both modes at every corner), corners, lvs,
-routing, exceptions, constrained, clocks (port registers and clock slew) and sdc.
+A sign-off run of the timing, layout, deck and logic groups (``--only
+timing,layout,decks,logic``, 23 minutes) on a scratch configuration whose ``[files]``
+point at this database passed all but electrical and sdc. The sdc items failed only
+because that configuration lacked the ``[[timing.port]]`` budgets that
+``signoff/arf_partition.toml`` gives. It passed slack in both modes at SS, TT and FF (setup +18.2 ps at SS, hold +4.9 ps at FF),
+port registers within 12.6 ps of the mean, clock slew 43 ps at TT, routing with no
+marker, DRC with no rule beyond the stock blocks' (20,036 markers in 13 stock rules,
+36 of 72 windows), LVS, power 3.51 mW and static IR drop 0.17% against 0.4%.
 Electrical failed::
 
    fail slew/func/SS: 33 pins over; worst place1085/A 0.339 ns (at most 0.32)
    fail port_buffers: 6 ports meet logic with no buffer or pad between: col_rd_valid,
         col_wr_valid, sb_busy, sb_owned[0], sb_owned[1] and 1 more
 
-The six ports drive the partition clock gate's enable directly. The flow buffers
-ports in the placement stage, but these nets were left unbuffered, which is the next
-fix of the place stage. The 33 slew misses are 20 ps over the SS limit on
-placement buffers. Gate-level simulation, mutants, power, IR drop and DRC were still
-running when the session ended, so they were not judged in this run. The database was built in a scratch folder, so
-this is not yet the result of ``make`` on a clean checkout.
+No stage gave the ports buffers of their own. Most inputs happened to meet a hold
+cell and most outputs a repair buffer, but the six inputs into the partition gate's
+enable met logic. The clock-tree stage now runs ``buffer_ports`` before the tree
+(432 input and 393 output buffers). The slew misses lie 10 to 19 ps over the 320 ps
+limit at SS, on placement buffers and on the ``scan_en`` tree, which case analysis
+kept out of repair at global route. Repair at global route now keeps a 10% margin
+and lifts that case analysis for its one step. The database was built in a scratch
+folder, so this is not the result of ``make`` on a clean checkout.
 
 .. image:: partition_route_2.png

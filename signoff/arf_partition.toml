@@ -54,3 +54,8 @@ output_pct = [0, 50]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# power over the full-load window of the workload run
+[power]
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"

@@ -48,6 +48,9 @@ set hold_margin 5
 set hold_buffer_percent 30
 # a delay chain of the tree loses its last buffer while its registers lie this far after the mean
 set delay_trim 8
+# slew and capacitance margins of electrical repair, in percent of the limits
+set slew_margin 10
+set cap_margin 10
 
 # routing
 # the clock keeps to the layers on which its tree was estimated, away from the array's data wiring

@@ -9,6 +9,10 @@ set blackboxes {arf_partition}
 set flatten 1
 set abc_delay 943
 
+# threads
+# the top runs beside the partition's 8-thread runs on the 15 cores, at a fixed count of its own
+set threads 6
+
 # partition views
 # the partition is linked from its abstract, so every OpenROAD session of the top reads that LEF
 # after the kit's
@@ -100,15 +104,11 @@ set setup_margin 10
 set hold_margin 3
 # every tensor and VRF input has a minimum input delay of zero against the registers' mean arrival,
 # and with 5% derates on about 300 ps of latency each bit needs its own delay cell
-set hold_cells {*/HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
+set hold_delay_cells {*/HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
 # clock tree
-# the platform's clock wire estimate is 51 ohm/um, where M5, on which the trunk runs, has 19
-set clock_wire_layer M5
 set clock_layers M4-M7
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # the tree builder takes the partition pins and the clock gates as macro sinks. Clusters of two
 # within the spine's height pair each north partition pin with the south one across from it.
 set macro_cluster_size 2
@@ -119,7 +119,4 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 
 # routing
 set route_adjustment 0.25
-set route_iterations 64
-
-# finish
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route_iterations 12

@@ -19,6 +19,9 @@ if {$view eq "lef"} {
 foreach lib [kit_libs $view] {
   read_liberty $lib
 }
+if {[info exists partition]} {
+  read_liberty $partition_views/${partition}_$view.lib
+}
 read_db $out/$stage.odb
 
 # view constraints

@@ -16,9 +16,20 @@ estimate_parasitics -placement
 repair_design
 read_constraints $sdc_func
 
+# clock gates
+# the wrapper's ICGx1 takes about 70 ps at SS to drive its subtree, which the tree builder then
+# takes off the gate's own clock arrival and so off every enable path, so each gate is sized up
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+detailed_placement
+
 # clock tree
 # the partitions are macros to the tree builder, which puts them on one tree with the clock gates
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock -layer $clock_layer
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -macro_clustering_size $macro_cluster_size -macro_clustering_max_diameter $macro_cluster_diameter \
@@ -117,10 +128,15 @@ repair_timing -setup -setup_margin $setup_margin
 # only the kit's delay cells are offered, which the platform's pattern for weak cells otherwise bars.
 # A port bit then takes one cell where buffers took two or three.
 set_dont_use [get_lib_cells */BUF*]
-unset_dont_use [get_lib_cells $hold_cells]
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 unset_dont_use [get_lib_cells */BUF*]
 set_dont_use $dont_use
+
+# a delay cell on a port net can take the setup slack of a clock gate's enable on the same net.
+# One more pass of setup repair gives it back, and plain buffers close the hold that it leaves.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose

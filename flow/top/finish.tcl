@@ -15,12 +15,16 @@ check_placement -verbose
 # the database and DEF are written before extraction, which drops the router's patches
 write_checkpoint 6_final
 write_def $out/6_final.def
-write_verilog -remove_cells [concat $fill_cells [kit_cell TAPCELL]] $out/6_final.v
+set physical {}
+foreach pattern $physical_cells {
+  lappend physical {*}[get_lib_cells -quiet */$pattern]
+}
+write_verilog -remove_cells $physical $out/6_final.v
 
 # parasitics
 # the kit has one set of extraction rules, read at both corners
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $out/6_final.spef
 foreach corner $repair_corners {
   read_spef -corner $corner $out/6_final.spef

@@ -20,10 +20,15 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use [get_lib_cells */BUF*]
-unset_dont_use [get_lib_cells $hold_cells]
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 unset_dont_use [get_lib_cells */BUF*]
 set_dont_use $dont_use
+
+# a delay cell on a port net can take the setup slack of a clock gate's enable on the same net.
+# One more pass of setup repair gives it back, and plain buffers close the hold that it leaves.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 
 # legalize the repairs and route their nets again
 global_route -start_incremental

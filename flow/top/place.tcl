@@ -17,8 +17,7 @@ set core [$block getCoreArea]
 global_placement -timing_driven -density $place_density
 
 # scan chain
-# chain 4 runs through the top's flops in serpentine bands from south to north, and never ends
-# on the first stage of a synchronizer
+# chain 4 runs through the top's flops in serpentine bands from south to north
 set flops {}
 set row_area 0.0
 foreach row [$block getRows] {
@@ -42,19 +41,34 @@ set chain {}
 foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
   lappend chain [lindex $entry 2]
 }
-for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-  set name [[lindex $chain $index] getName]
-  set first_stage 0
-  foreach pattern $scan_first_stages {
+
+# chain ends
+# scan_in and scan_out are timed against the core clock's mean arrival, which an APB flop at either
+# end would carry across the crossing bound, so both ends are core flops
+set apb_flops {}
+foreach inst [all_registers -clock pclk] {
+  dict set apb_flops [[sta::sta_to_db_inst $inst] getName] 1
+}
+if {![dict size $apb_flops]} {
+  error "no register is clocked by pclk"
+}
+proc chain_end_allowed {inst apb_flops first_stages} {
+  set name [$inst getName]
+  if {[dict exists $apb_flops $name]} {
+    return 0
+  }
+  foreach pattern $first_stages {
     if {[string match $pattern $name]} {
-      set first_stage 1
+      return 0
     }
   }
-  if {!$first_stage} {
-    break
-  }
+  return 1
 }
+for {set index 0} {![chain_end_allowed [lindex $chain $index] $apb_flops {}]} {incr index} {}
+set chain [concat [list [lindex $chain $index]] [lreplace $chain $index $index]]
+for {set index [expr {[llength $chain] - 1}]} {![chain_end_allowed [lindex $chain $index] $apb_flops $scan_first_stages]} {incr index -1} {}
 set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+puts "scan: chain 4 from [[lindex $chain 0] getName] to [[lindex $chain end] getName], [dict size $apb_flops] APB flops inside"
 
 set previous [[$block findBTerm $scan_input] getNet]
 set position 0
