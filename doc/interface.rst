@@ -397,7 +397,8 @@ cycle *E+2* to cycle *F+1*. Cycle *F+2* is the first normal cycle. While the cor
 reset:
 
 - ``vrf_cmd_ready``, ``vrf_wr_ready``, ``vrf_rd_valid`` and every ``tcN_acq_grant`` are low,
-- tensor writes are dropped and tensor reads return zero,
+- tensor writes are dropped and tensor reads return zero, and neither sets an error
+  flag, up to and including a read presented in cycle *F*,
 - the scoreboard frees every tile, and the sequencers, the transposer buffers, the
   spine valids, the error flags and the counters are cleared.
 

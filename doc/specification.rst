@@ -830,8 +830,9 @@ ports.
      - out-of-range commands, bursts of error events and back-to-back completions,
        each counted over APB
    * - ``reset_core``
-     - core reset alone in mid-drain and mid-load, a command and an acquire in the
-       first normal cycle after it
+     - core reset alone in mid-drain and mid-load, with tensor reads in every reset
+       cycle up to the last, which return zero and set no error flag, then a command
+       and an acquire in the first normal cycle after it
    * - ``reset_apb``
      - APB reset alone in mid-traffic and mid-transfer, an access started as
        ``presetn`` rises
@@ -851,6 +852,33 @@ Sign-off runs the testbench on the RTL, on the synthesized and on the final netl
 project adds scripts for a scan shift simulation through each chain, a short
 four-state simulation in which no control output is unknown after reset, flat timing
 of the macro across its hierarchy, and the targets that sign-off does not measure.
+
+Three mutants of the sign-off mutants check survive every run, and each is listed as a
+miss. They touch only clock-gate enables and change nothing at the macro's ports, which
+is all the testbench may observe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``sb_busy`` term from the scoreboard's tile collector into the partition gate
+       enable (top)
+     - every register under the gate that loads a value used later is also enabled by
+       ``sb_owned``, a collector valid or the reset
+   * - ``|rd_sel_q`` term of the partition gate enable stuck at 0 (top)
+     - the registered write data is used only while a tile is owned, and ``sb_owned``
+       opened the gate the cycle before
+   * - ``col_rd_valid_q`` stuck at 1 in the result gate enable (partition)
+     - ``col_rd_data`` then changes between reads at the partition's pins, but the
+       column's return register loads it only in the cycle after a read, when both
+       values agree
+
+Each reason was checked with a cycle-by-cycle equivalence run of the gated logic outside
+the repository, at reduced width for the second. A partition-level bench that could
+see ``col_rd_data`` directly is not part of the sign-off configuration. Two further
+mutants of the partition (a gate enable stuck open) are proved equivalent by the check
+in some runs and listed as survivors in others, with the same bench and RTL.
 
 The workload run prints three figures.
 
@@ -961,3 +989,11 @@ Targets
    * - throughput
      - one tensor read and one write per cycle, two cycles per row drained
      - sign-off ``goals`` on ``drain_cycles_per_row`` and ``tensor_accesses_per_cycle``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8228733, the last commit that changed ``rtl/``. The runs
+of the first full pass (partition_place_1 to partition_route_2, top_place_1 and the
+top's tree runs) called for no RTL change. From the freeze on, a change to ``rtl/``
+must name in its commit the report, review finding or failing test that requires it.

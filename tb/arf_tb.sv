@@ -1309,11 +1309,14 @@ module arf_tb;
     start = cycle + 1;
     length = 12;
     agents_reset();
-    for (int p = 0; p < 4; p++)
-      for (int t = start + 2; t <= start + length - 4; t++) plan_access(t, p, random_below(ROWS), -1);
     reset_from = start;
     reset_to = start + length;
     f = reset_to + 1;
+
+    // tensor reads in every reset cycle
+    // cycle f is the last one in reset, so its read returns zero and must leave no error flag
+    for (int p = 0; p < 4; p++)
+      for (int t = start + 2; t <= f; t++) plan_access(t, p, random_below(ROWS), -1);
     wait_until(f + 1);
 
     // first normal cycle: a command and an acquire

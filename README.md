@@ -38,6 +38,9 @@ the table and recorded in `runs/`.
 | Quarter-load power | 38% of full load at most | 18.8% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
 | Static IR drop at 1.25 x full load | 3% per rail | not measured yet | |
 
+RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
+to `rtl/` names in its commit the report, review finding or failing test behind it.
+
 ## Building
 
 Everything is rebuilt from the committed files by `make`. `build/` holds every
@@ -49,8 +52,11 @@ result and is not committed.
 | `make sim` | the twelve testbench runs on the RTL |
 | `make place`, `make finish` | the partition through placement, and on to its routed database and GDS |
 | `make signoff-partition`, `make signoff-top` | the whole sign-off run of each level |
-| `make checks` | the project's own checks beside sign-off (four-state run, scan shift, flat timing, power windows, targets) |
+| `make signoff` | both levels from their flows through sign-off, then the own checks |
+| `make views`, `make views LEVEL=cleburne_arf` | the hand-off views of the partition or the macro (GDS, LEF, Liberty, netlist, SPEF) |
 | `make top-place` | the top level through placement, with the partition's views |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-finish`, `make top-gds` | the top level from its tree to its GDS, each stage from the one before |
+| `make checks` | the project's own checks beside sign-off (four-state run, scan shift, flat timing, power windows, targets) |
 | `make model` | the Murphi models of the tile ownership protocol (outside CI) |
 
 ## Tools
