@@ -16,7 +16,7 @@ ABSTRACT_ENV := $(PARTITION_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_CLO
 ABSTRACT_INPUTS := $(PARTITION_BUILD)/$(ABSTRACT_SOURCE).odb flow/top/abstract.tcl constraints/arf_partition.func.sdc \
   flow/common.tcl flow/settings/asap7.tcl flow/settings/arf_partition.tcl
 
-TOP_TARGETS := top-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-finish top-gds top-views \
+TOP_TARGETS := top-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-finish top-gds top-views \
   top-bumps top-power-sources check-floorplan-top signoff-top
 .PHONY: $(TOP_TARGETS)
 
@@ -29,6 +29,7 @@ top-place: $(TOP_BUILD)/4_place.odb
 top-cts: $(TOP_BUILD)/5_1_cts.odb
 top-grt: $(TOP_BUILD)/5_2_grt.odb
 top-route: $(TOP_BUILD)/5_3_route.odb
+top-eco: $(TOP_BUILD)/5_4_eco.odb
 top-finish: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -87,7 +88,12 @@ $(TOP_BUILD)/5_3_route.odb: $(TOP_BUILD)/5_2_grt.odb flow/top/route.tcl $(TOP_SE
 	$(TOP_ENV) $(OPENROAD) flow/top/route.tcl > $(TOP_LOGS)/route.log 2>&1 || { tail -n 20 $(TOP_LOGS)/route.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_route.odb flow/top/finish.tcl $(TOP_TIMING)
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_route.odb flow/top/eco.tcl $(TOP_TIMING)
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) $(OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/eco.log 2>&1 || { tail -n 20 $(TOP_LOGS)/eco.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/eco_summary.txt
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco.odb flow/top/finish.tcl $(TOP_TIMING)
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_ENV) $(OPENROAD) flow/top/finish.tcl > $(TOP_LOGS)/finish.log 2>&1 || { tail -n 20 $(TOP_LOGS)/finish.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/final_summary.txt $(TOP_BUILD)/reports/final_clock.txt

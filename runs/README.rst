@@ -91,3 +91,12 @@ the record's description.
      - 0
      - not run
      - not recorded
+   * - partition_route_3
+     - partition
+     - GDS from make, SIGNOFF PASS
+     - +13.3 ps
+     - 0
+     - +4.7 ps
+     - 0
+     - 0
+     - 3,073 um2 (50.6%)

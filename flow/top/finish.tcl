@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/top/corners.tcl
 source flow/top/reports.tcl
-read_db $out/5_3_route.odb
+read_db $out/5_4_eco.odb
 set reports $out/reports
 
 # fill

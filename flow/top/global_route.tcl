@@ -11,7 +11,9 @@ set reports $out/reports
 
 # global route
 # any overflow stops the stage here, before detailed routing
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 tee -file $reports/grt.log {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose}
 
@@ -34,6 +36,15 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_b
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+
+# hold after legalization
+# legalizing the repairs moves cells, and the fast corner then lost up to 9 ps on scan stitches
+# and collector inputs, so hold is repaired once more on the rerouted nets
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
 check_placement -verbose
 global_connect
 
