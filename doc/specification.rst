@@ -835,7 +835,8 @@ ports.
        and an acquire in the first normal cycle after it
    * - ``reset_apb``
      - APB reset alone in mid-traffic and mid-transfer, an access started as
-       ``presetn`` rises
+       ``presetn`` rises, and a one-cycle reset late in a core register read followed
+       at once by a read of ``ERROR`` that must show a flag set between the two
    * - ``apb``
      - all registers written and read during traffic, unmapped addresses, access
        during core reset
@@ -879,6 +880,11 @@ the repository, at reduced width for the second. A partition-level bench that co
 see ``col_rd_data`` directly is not part of the sign-off configuration. Two further
 mutants of the partition (a gate enable stuck open) are proved equivalent by the check
 in some runs and listed as survivors in others, with the same bench and RTL.
+
+The APB side's wait in ``ACCESS_REQUEST`` for the previous acknowledge to fall, after
+an APB reset in a core register access, is reached by the ``reset_apb`` run but not
+observed: at the bench's clock ratio the acknowledge falls before the new request
+would matter, and a copy of the RTL with that wait removed still passes every run.
 
 The workload run prints three figures.
 

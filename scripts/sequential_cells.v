@@ -49,3 +49,35 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   always @* if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
 endmodule
+
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+  always @* if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+  always @* if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+  always @* if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+  always @* if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule

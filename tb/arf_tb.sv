@@ -1429,6 +1429,35 @@ module arf_tb;
     penable = 1'b1;
     manual_transfer(4 * ADDRESS_DRAINS, first, apb_first);
 
+    // one-cycle reset late in a core-register read, then a new read at once
+    // presetn is low for a single pclk edge so that the APB side is out of reset before the
+    // core has let go of the abandoned read. A flag set between the two reads must show in
+    // the new one, which catches a snapshot left over from the abandoned read.
+    repeat (3) @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 12'(4 * ADDRESS_ERROR);
+    @(negedge pclk);
+    penable = 1'b1;
+    @(negedge pclk);
+    if (pready === 1'b1) bench_fail("apb read of a core register completed without a wait state");
+    presetn = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    plan_access(cycle + 2, 5, 0, 1);
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge pclk);
+    psel = 1'b1;
+    first = cycle;
+    apb_first = pcycle;
+    @(negedge pclk);
+    penable = 1'b1;
+    @(negedge pclk);
+    if (pready === 1'b1) bench_fail("apb read of a core register after a one-cycle apb reset completed without a wait state");
+    manual_transfer(4 * ADDRESS_ERROR, first, apb_first);
+
     // a transfer held through the reset starts when the reset ends
     repeat (3) @(negedge pclk);
     presetn = 1'b0;
