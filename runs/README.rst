@@ -100,3 +100,21 @@ the record's description.
      - 0
      - 0
      - 3,073 um2 (50.6%)
+   * - top_route_1 (rehearsal)
+     - top
+     - detailed route, first pass, stopped
+     - +0.3 ps (global route)
+     - 0
+     - -8.6 ps
+     - 0
+     - 8,684 after the first pass
+     - 81.5% of the top's rows
+   * - top_route_2
+     - top
+     - detailed route, 12 passes
+     - -47.7 ps (global route)
+     - -563.9 ps
+     - +3.0 ps
+     - 0
+     - 447, all at the die's edge
+     - 81.0% of the top's rows

@@ -26,8 +26,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# repair on extracted parasitics
+# electrical repair
+# repair skips a net under case analysis, and the scan_en tree left clock-gate SE pins 15 ps over
+# the slew limit at global route, so its case analysis is lifted for this step
 global_route -start_incremental
+set slew_margin 10
+set cap_margin 10
+unset_case_analysis [get_ports $scan_enable]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports $scan_enable]
+
+# timing repair
 repair_timing -setup -setup_margin $eco_setup_margin
 set_dont_use [get_lib_cells */BUF*]
 unset_dont_use [get_lib_cells $hold_delay_cells]

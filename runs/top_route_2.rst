@@ -1,0 +1,84 @@
+top_route_2: the top against the routed partition, to detailed route
+====================================================================
+
+``make top-gds`` took the top from synthesis through placement, tree, global route and
+detailed route on 6 threads, with views written from the partition of
+partition_route_3 (``ABSTRACT_SOURCE=6_final``, propagated clock, one corner a
+session). The views give an insertion delay of 273.6 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - placement
+     - tree
+     - global route
+   * - WNS, TNS at SS
+     - +36.2 ps, 0
+     - -12.2 ps, -18.8 ps
+     - -47.7 ps, -563.9 ps
+   * - hold at FF
+     -
+     - -0.4 ps
+     - +3.0 ps
+   * - registers' mean arrival, skew at SS
+     -
+     - 622.0 ps, 98.1 ps
+     - 631.7 ps, 97.6 ps
+   * - worst port register from the mean (SS, limit 47.2 ps)
+     -
+     - 38.7 ps
+     - 42.1 ps
+   * - cells
+     - 25,119
+     - 30,567
+     - 31,702
+
+Global routing had no overflow with the per-layer reservations of top_route_1::
+
+   M2              315144        106550           33.81%             0 /  0 /  0
+   M4              431142        141918           32.92%             0 /  0 /  0
+   M7              383166          3325            0.87%             0 /  0 /  0
+
+Its setup misses are the load sequencer's two clock-gate enables (-47.7 and -37.8 ps),
+a path of eleven cells from the scoreboard's command tile whose NOR2x1 drives 151 ps,
+and the tensor write pins of partitions 4 and 0 (-16.2 ps). Those partitions' clock
+pins lie 27 and 22 ps before the registers' mean once global-route repair has moved
+the mean, and the 5% derates on about 630 ps of top latency take about 30 ps of the
+40 ps that the specification leaves the top on a tensor input. The scan enable tree
+left 29 clock-gate SE pins up to 15 ps over the slew limit.
+
+The detailed router took 2 hours 3 minutes (12 passes, the cap) and stopped with 447
+violations::
+
+   8010 1341 1022 551 518 504 499 481 479 479 460 454 447
+
+Every one of them lies at the die's edge, between a port's wire and the power grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Layers
+     - Count
+   * - north and south edges, tensor pins against M5 straps
+     - M5
+     - 292
+   * - west edge, VRF and APB pins against the via stacks of the M5 strap at the core's
+       west edge
+     - M3, M4, V3
+     - 155
+
+The M5 straps of the core grid run to the core's edge in the strips between the
+partitions and the die's north and south edges, where each tensor pin is placed on
+M5 straight above its partition pin, so every pin that falls within a strap's spacing
+meets it. On the west edge, the first M5 strap and its M2-to-M5 via stacks stand where
+the port wires leave their pins on M3 and M4. The router cannot move either. The fix
+is in the floorplan and grid: keep the M5 straps out of the tensor pins' tracks in
+the edge strips, and start the straps one pitch inside the west edge. Neither was
+made in this run, so the top's routing and DRC stay open.
+
+The ECO stage (``flow/top/eco.tcl``), the finish and the sign-off run follow in the run
+table.
+
+.. image:: top_route_2_congestion.png

@@ -13,30 +13,29 @@ scoreboard, and has an APB register block.
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS with no router
-violation, and its first whole sign-off run passes timing (setup and hold in both
-modes at every corner), clocks, routing, equivalence, LVS, coverage and the bench, and fails on
-electrical (slew and port buffers); that layout was built in a scratch folder from
-the committed scripts, not yet by `make` from a clean checkout. The top level has its
-clock tree and a global route with no overflow, but misses timing and is not routed.
-Every miss stands in `signoff/pending`. The figures below come from the runs named in
-the table and recorded in `runs/`.
+The partition is signed off: `make LEVEL=arf_partition finish` builds it from an empty
+folder to GDS, and its whole sign-off run ends in `SIGNOFF PASS` (run
+partition_route_3). The top level is placed, has its clock tree against the routed
+partition's views and a global route with no overflow, and is being routed; it is not
+signed off. Every miss stands in `signoff/pending`. The figures below come from the
+runs named in the table and recorded in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +18.0 ps, hold +4.9 ps | partition_route_2 |
-| Core clock, top, global route | 943 ps at SS, hold at FF | WNS -114.3 ps, hold -23.7 ps | top_cts_1 |
+| Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +13.2 ps, hold +4.7 ps (sign-off) | partition_route_3 |
+| Core clock, top, global route | 943 ps at SS, hold at FF | WNS -47.7 ps, hold +3.0 ps | top_route_2 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
-| Partition utilization | 52% | 49.4% after routing | partition_route_2 |
-| Channels between partitions | 12 um at most | 2.5 um | top_place_1 |
-| Spine height | 25.0 um derived minimum | 25.1 um | top_place_1 |
-| SLVT share | 35% of cells at most | 1.8% of the partition's cells (320 of 17,459) | partition_route_2 |
+| Partition utilization | 52% | 50.6% after routing | partition_route_3 |
+| Channels between partitions | 12 um at most | 2.5 um | top_route_2 (floorplan) |
+| Spine height | 24.3 um derived minimum | 24.3 um | top_route_2 (floorplan) |
+| SLVT share | 35% of cells at most | 0.3% of the partition's cells (54 of 17,976) | partition_route_3 |
 | Flops behind clock gates | 95% at least | 98.7% over the macro | scripts/check_targets.tcl, placed netlists |
 | Idle power | 15% of full load at most | 1.6% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
 | Quarter-load power | 38% of full load at most | 18.8% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
-| Static IR drop at 1.25 x full load | 3% per rail | not measured yet | |
+| Static IR drop, partition | 0.4% at full load | 0.21% | partition_route_3 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | not measured yet (top not routed) | |
 
 RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
 to `rtl/` names in its commit the report, review finding or failing test behind it.
