@@ -111,10 +111,10 @@ the record's description.
      - 81.5% of the top's rows
    * - top_route_2
      - top
-     - detailed route, 12 passes
-     - -47.7 ps (global route)
-     - -563.9 ps
-     - +3.0 ps
+     - GDS (ECO by threshold voltage)
+     - -14.2 ps (-47.7 at global route)
+     - -1,028.8 ps
+     - -9.5 ps
      - 0
      - 447, all at the die's edge
      - 81.0% of the top's rows

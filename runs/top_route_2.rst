@@ -78,7 +78,35 @@ is in the floorplan and grid: keep the M5 straps out of the tensor pins' tracks 
 the edge strips, and start the straps one pitch inside the west edge. Neither was
 made in this run, so the top's routing and DRC stay open.
 
-The ECO stage (``flow/top/eco.tcl``), the finish and the sign-off run follow in the run
-table.
+ECO and finish
+--------------
+
+The first ECO stage repaired the routed top on its extracted parasitics with buffers
+and resizing (setup +1.3 to +7.0 ps, 106 hold buffers), then destroyed the wires of the
+855 nets it touched and ran incremental global and detailed routing. The detailed
+router's first pass over the whole routed top grew to 522,899 violations by half way
+and was stopped::
+
+   Completing 40% with 325024 violations.
+   Completing 50% with 522899 violations.
+
+The stage now changes threshold voltage alone, which keeps every footprint and pin and
+so every wire: repair_timing with the sequence ``vt_swap`` for setup, and for each
+missed hold capture the driving cell one step slower (SLVT to LVT, LVT to RVT) where
+setup stays met. A cell swap made the global router's callback crash (signal 11 in
+``GlobalRouter::addDirtyNet``) until its incremental mode was started::
+
+   eco: setup 1.5 to 6.7 ps, hold -1.6 to 0.0 ps, 7 hold swaps
+
+The finish stage then read the same parasitics with the constraints read after them
+and reported setup -14.2 ps (TNS -1,028.8 ps) at SS and hold -9.5 ps at FF. The ECO
+stage read its constraints before the parasitics, so the port budgets there counted
+from a register chosen as nearest the mean without wires, about 20 ps off on the
+tensor write pins of partition 4. Those pins are the remaining setup misses (-14.3 ps
+at ``u_partition4/tc_wr_data[142]``), with one hold miss on ``u_transposer.fill_word[0]``
+(-9.5 ps). The clock mux's select net, under case analysis in every repair, has 398 ps
+of slew at ``u_core_clock_mux.u_mux/A2`` against 320 ps.
+
+.. image:: top_route_2.png
 
 .. image:: top_route_2_congestion.png

@@ -9,21 +9,22 @@ tiles between the partitions and the vector register file through a collector
 crossbar and a transposer, tracks the ownership of the 24 tiles in a hazard
 scoreboard, and has an APB register block.
 
-![Top level after placement](runs/top_place_1.png)
+![Top level after detailed routing](runs/top_route_2.png)
 
 ## Status
 
 The partition is signed off: `make LEVEL=arf_partition finish` builds it from an empty
 folder to GDS, and its whole sign-off run ends in `SIGNOFF PASS` (run
-partition_route_3). The top level is placed, has its clock tree against the routed
-partition's views and a global route with no overflow, and is being routed; it is not
-signed off. Every miss stands in `signoff/pending`. The figures below come from the
+partition_route_3). The top level is routed to GDS with the partition's GDS merged in
+(run top_route_2), and is not signed off: 447 router violations remain where port
+wires meet the power grid at the die's edge, and the tensor write pins of one
+partition miss setup by 14 ps. Every miss stands in `signoff/pending`. The figures below come from the
 runs named in the table and recorded in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +13.2 ps, hold +4.7 ps (sign-off) | partition_route_3 |
-| Core clock, top, global route | 943 ps at SS, hold at FF | WNS -47.7 ps, hold +3.0 ps | top_route_2 |
+| Core clock, top, routed | 943 ps at SS, hold at FF | WNS -14.2 ps, hold -9.5 ps (flow's final report) | top_route_2 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
