@@ -107,6 +107,33 @@ at ``u_partition4/tc_wr_data[142]``), with one hold miss on ``u_transposer.fill_
 (-9.5 ps). The clock mux's select net, under case analysis in every repair, has 398 ps
 of slew at ``u_core_clock_mux.u_mux/A2`` against 320 ps.
 
+Sign-off
+--------
+
+``make signoff-top`` ran the whole sign-off on this build. Its first reports::
+
+   PASS  design, structure, equiv, bench, coverage, grid, corners, crossings, macros,
+         gatesim, rtl, mutants, size, lock
+   FAIL  placement    fail pending/*: nothing fails under the pending row cleburne_arf:placement: remove the row
+   FAIL  parasitics   fail SS: 19 of 34358 loaded nets have no or partial parasitics (unrouted or open?): _07248_, net3916, net6847, tc4_wr_data[107], tc4_wr_data[117] and 14 more
+   FAIL  electrical   fail slew/func/SS: 3 pins over; worst u_core_clock_mux.u_mux/A2 0.3975 ns (at most 0.32)
+   OPEN  slack        fail setup/func/SS: -0.013109 ns (at least 0), tc4_wr_data[142] to u_partition4/tc_wr_data[142]
+                      fail hold/func/FF: -0.007803 ns (at least 0), vrf_wr_valid to u_transposer.fill_word[0]$_SDFFE_PN0P_/D
+                      fail hold/shift/SS: -0.45975 ns (at least 0), u_apb_regs.u_core_sync.stage1[1]$_DFF_P_/QN to u_status.u_request_sync.stage1$_DFF_P_/SI
+                      fail output_hold/shift/SS: -0.28286 ns (at least 0), pslverr$_SDFF_PN0_/QN to pslverr
+   FAIL  power        fail pending/*: nothing fails under the pending row cleburne_arf:power: remove the row
+   OPEN  ir           fail drop/VDD: 127.93 % (at most 2), 896 mV at col_wr_data[482]$_DFF_P_ (338.121, 83.7)
+                      fail drop/VSS: 13.158 % (at most 2), 92.1 mV at output7503 (239.895, 190.35)
+
+The shift-mode hold misses come from chain 4, which passes from APB flops into core
+flops: in shift mode both trees carry ``scan_clk``, and the pclk tree reaches its 73
+flops about 500 ps before the core tree reaches its own. The flow repairs hold in the
+functional mode alone, so it never saw them. The fix is a pclk tree balanced to the
+core tree's latency (which costs nothing at 100 MHz) or lockup latches where the
+chain changes tree. The IR result points to a supply open or a very long feed in the
+spine's east end, which was not diagnosed in this session. The rows in
+``signoff/pending`` carry these figures.
+
 .. image:: top_route_2.png
 
 .. image:: top_route_2_congestion.png
