@@ -88,9 +88,12 @@ $(TOP_BUILD)/5_3_route.odb: $(TOP_BUILD)/5_2_grt.odb flow/top/route.tcl $(TOP_SE
 	$(TOP_ENV) $(OPENROAD) flow/top/route.tcl > $(TOP_LOGS)/route.log 2>&1 || { tail -n 20 $(TOP_LOGS)/route.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_route.odb flow/top/eco.tcl $(TOP_TIMING)
+# the ECO's timing session writes a list of threshold voltage swaps, which a second session makes
+# on the routed database, since extraction drops the router's patches
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_route.odb flow/top/eco.tcl flow/top/eco_apply.tcl $(TOP_TIMING)
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_ENV) $(OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/eco.log 2>&1 || { tail -n 20 $(TOP_LOGS)/eco.log; exit 1; }
+	$(TOP_ENV) $(OPENROAD) flow/top/eco_apply.tcl > $(TOP_LOGS)/eco_apply.log 2>&1 || { tail -n 20 $(TOP_LOGS)/eco_apply.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/eco_summary.txt
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco.odb flow/top/finish.tcl $(TOP_TIMING)

@@ -111,10 +111,10 @@ the record's description.
      - 81.5% of the top's rows
    * - top_route_2
      - top
-     - GDS (ECO by threshold voltage)
-     - -14.2 ps (-47.7 at global route)
-     - -1,028.8 ps
-     - -9.5 ps
+     - GDS, whole sign-off run (not signed off)
+     - -22.1 ps (sign-off), -47.7 ps at global route
+     - -293 ps (sign-off)
+     - met in func, -460 ps in shift (sign-off)
      - 0
      - 447, all at the die's edge
      - 81.0% of the top's rows

@@ -134,6 +134,49 @@ chain changes tree. The IR result points to a supply open or a very long feed in
 spine's east end, which was not diagnosed in this session. The rows in
 ``signoff/pending`` carry these figures.
 
+Second ECO and the sign-off run of record
+-----------------------------------------
+
+Two faults of that ECO showed in the first run. Its database was written after
+extraction, which drops the router's patches, so sign-off found 19 open nets, 17,251
+V1 enclosure and 2,478 corner-spacing markers inside the die that the router had
+mended. And it read the constraints before the parasitics, so it repaired against
+budgets about 20 ps off. The stage now reads the parasitics first, writes its swaps to
+a list, and ``flow/top/eco_apply.tcl`` makes them on the routed database in a session
+of its own. 33 of its 318 swaps were left out, since those cells are wider in the
+other threshold voltage (the first try put 28 port buffers over their neighbours,
+DPL-0033 at the finish)::
+
+   eco: setup -19.9 to -5.9 ps, hold -1.6 to 0.0 ps, 7 hold swaps
+   eco: 285 swaps made on the routed database, 33 left out for a different width
+
+The finish reported setup -19.9 ps (TNS -207.4 ps) and hold 0.0 ps. The whole
+sign-off run on this build (``signoff run signoff/cleburne_arf.toml --record``)::
+
+   PASS  lock, size, design, structure, equiv, bench, placement, coverage, grid,
+         crossings, corners, macros, gatesim, power, rtl, mutants
+   FAIL  parasitics   fail pending/*: nothing fails under the pending row cleburne_arf:parasitics: remove the row
+   OPEN  electrical   fail slew/func/SS: 3 pins over; worst u_core_clock_mux.u_mux/A2 0.3975 ns (at most 0.32)
+   OPEN  slack        fail setup/func/SS: -0.022072 ns (at least 0), tc4_wr_data[227] to u_partition4/tc_wr_data[227]; 49 of 16195 endpoints miss
+                      fail hold/shift/SS: -0.45974 ns (at least 0), u_apb_regs.u_core_sync.stage1[1]$_DFF_P_/QN to u_status.u_request_sync.stage1$_DFF_P_/SI
+                      fail output_hold/shift/SS: -0.28305 ns (at least 0), pslverr$_SDFF_PN0_/QN to pslverr
+   OPEN  ir           fail drop/VDD: 127.93 % (at most 2), 896 mV at col_wr_data[482]$_DFF_P_ (338.121, 83.7)
+   OPEN  routing      the 447 die-edge markers, and no other
+   OPEN  lvs          fail shorts: 2 shorts: VDD to prdata[19] to prdata[30] to prdata[8], VSS to net12891 to tc0_rd_data[112] to tc0_rd_data[134]
+
+The parasitics item failed only on its stale pending row, which is now removed. The
+functional hold misses of the first run are gone. The drc, clocks, sdc, constrained,
+exceptions and levels items had not reported when this record was written.
+
+Own checks on the same build (``make checks`` with the sign-off netlists and
+parasitics): the four-state run and the scan shift of every chain at both levels
+pass. Flat timing fails: func setup -75.0 ps at SS on ``sb_owned[21]`` into partition
+7's gate enable (147 endpoints), func hold -7.8 ps at FF, shift hold -319.4 ps at FF.
+The top's sign-off times the partition by its Liberty view and does not report the
+first of these; why the view misses it was not found in this session. Flat timing at
+first failed on 3,169 unloaded outputs (the trees' dummy clock loads) that have no
+parasitics; it now counts those apart.
+
 .. image:: top_route_2.png
 
 .. image:: top_route_2_congestion.png

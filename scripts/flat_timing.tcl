@@ -67,14 +67,22 @@ if {[llength $parasitics]} {
   report_parasitic_annotation -report_unannotated > $out/${mode}_$corner.annotation.txt
   set annotation [read_file $out/${mode}_$corner.annotation.txt]
 
-  # an input port that drives nothing has no net in the parasitics
+  # an input port or an output pin that drives nothing, such as the tree's dummy clock loads, has no
+  # net in the parasitics
   set missing {}
+  set unloaded 0
   foreach line [split $annotation \n] {
-    if {[regexp {^\s+(\S+)$} $line -> driver] && ![llength [get_ports -quiet $driver]]} {
-      lappend missing $driver
+    if {![regexp {^\s+(\S+)$} $line -> driver] || [llength [get_ports -quiet $driver]]} {
+      continue
     }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr unloaded
+      continue
+    }
+    lappend missing $driver
   }
-  puts "$name: [lindex [split [string trim $annotation] \n] 0] [llength $missing] of them are not top-level ports"
+  puts "$name: [lindex [split [string trim $annotation] \n] 0] $unloaded of them drive no load, [llength $missing] more are not top-level ports"
   if {[llength $missing]} {
     stop "no parasitics for [llength $missing] nets, first [lrange $missing 0 4], see $out/${mode}_$corner.annotation.txt"
   }

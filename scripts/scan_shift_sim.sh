@@ -65,10 +65,15 @@ for chain in "${!lengths[@]}"; do
 done
 
 # build and run
+# the copies are numbered, since at stage signoff both levels' netlists are named final.v
+copies=
+index=0
 for netlist_file in $netlists; do
-  simulation_copy "$netlist_file" "$OUT/$(basename "$netlist_file")"
+  copy=$OUT/$index.$(basename "$netlist_file")
+  simulation_copy "$netlist_file" "$copy"
+  copies="$copies $copy"
+  index=$((index + 1))
 done
-copies=$(for netlist_file in $netlists; do echo "$OUT/$(basename "$netlist_file")"; done)
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN $define \
   --top-module scan_shift_tb -Mdir "$OUT/obj" -o scan_shift_tb \
   rtl/arf_pkg.sv scripts/scan_shift_tb.sv $copies \

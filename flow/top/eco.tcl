@@ -2,12 +2,14 @@ source flow/common.tcl
 source flow/top/corners.tcl
 source flow/top/reports.tcl
 read_db $out/5_3_route.odb
-set ::clock_tree_built 1
-read_constraints $sdc_func
 set_layers
 set_dont_use $dont_use
 set reports $out/reports
 set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
@@ -16,6 +18,10 @@ write_spef $out/5_3_route.spef
 foreach corner $repair_corners {
   read_spef -corner $corner $out/5_3_route.spef
 }
+
+# the port budgets count from the register nearest the mean, which is chosen with the wires read
+set ::clock_tree_built 1
+read_constraints $sdc_func
 set routed_wns [sta::worst_slack -max]
 set routed_hold [sta::worst_slack -min]
 
@@ -30,8 +36,8 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
 set eco_wns [sta::worst_slack -max]
 
 # hold
-# the cell that drives a missed capture takes the next slower threshold voltage, so long as
-# setup stays met
+# the cell that drives a missed capture takes the next slower threshold voltage, so long as the
+# worst setup slack gets no worse
 set slower {SL L L R}
 set swaps 0
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -53,8 +59,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {$replacement eq "NULL"} {
       continue
     }
+    set before_swap [sta::worst_slack -max]
     $inst swapMaster $replacement
-    if {[sta::worst_slack -max] < 0.0} {
+    if {[sta::worst_slack -max] < min($before_swap, 0.0)} {
       $inst swapMaster [[ord::get_db] findMaster $master]
       continue
     }
@@ -75,4 +82,18 @@ puts $handle "hold_swaps $swaps"
 puts $handle "eco_hold_ps [format %.1f $eco_hold]"
 close $handle
 puts "eco: setup [format %.1f $routed_wns] to [format %.1f $eco_wns] ps, hold [format %.1f $routed_hold] to [format %.1f $eco_hold] ps, $swaps hold swaps"
-write_checkpoint 5_4_eco
+
+# swap list
+# extraction drops the router's patches from the database in memory, so the swaps are written out
+# and made on the routed database in a session of its own
+set handle [open $out/eco_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters [$inst getName]]} {
+    puts $handle "[$inst getName] $master"
+    incr count
+  }
+}
+close $handle
+puts "eco: $count cells change threshold voltage"

@@ -16,15 +16,17 @@ scoreboard, and has an APB register block.
 The partition is signed off: `make LEVEL=arf_partition finish` builds it from an empty
 folder to GDS, and its whole sign-off run ends in `SIGNOFF PASS` (run
 partition_route_3). The top level is routed to GDS with the partition's GDS merged in
-(run top_route_2), and is not signed off: 447 router violations remain where port
-wires meet the power grid at the die's edge, and the tensor write pins of one
-partition miss setup by 14 ps. Every miss stands in `signoff/pending`. The figures below come from the
+and has had its whole sign-off run (run top_route_2); it is not signed off. It misses
+setup by 22 ps on one partition's tensor write pins, shift-mode hold on the scan
+stitches from the APB clock tree into the core tree, the clock mux select's slew, and
+IR drop, and 447 rule markers remain where port wires meet the power grid at the
+die's edge. Every miss stands in `signoff/pending`. The figures below come from the
 runs named in the table and recorded in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +13.2 ps, hold +4.7 ps (sign-off) | partition_route_3 |
-| Core clock, top, routed | 943 ps at SS, hold at FF | WNS -14.2 ps, hold -9.5 ps (flow's final report) | top_route_2 |
+| Core clock, top, routed | 943 ps at SS, hold at FF | WNS -22.1 ps in func, hold met in func and -460 ps in shift (sign-off) | top_route_2 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
@@ -36,7 +38,8 @@ runs named in the table and recorded in `runs/`.
 | Idle power | 15% of full load at most | 1.6% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
 | Quarter-load power | 38% of full load at most | 18.8% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
 | Static IR drop, partition | 0.4% at full load | 0.21% | partition_route_3 |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | not measured yet (top not routed) | |
+| Static IR drop, top | 2.0% at full load | 127.9% on VDD, 13.2% on VSS (cause not yet found) | top_route_2 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | fails with the top's figure | top_route_2 |
 
 RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
 to `rtl/` names in its commit the report, review finding or failing test behind it.
