@@ -20,3 +20,25 @@ arf_partition,setup_slack_ns,0.013189
 arf_partition,synth_cells,14440
 arf_partition,timed_endpoints,16392
 arf_partition,wire_length_um,181113
+cleburne_arf,bench_drain_cycles_per_row,2
+cleburne_arf,bench_drain_latency_cycles,11
+cleburne_arf,bench_full_end_ns,478.137
+cleburne_arf,bench_full_start_ns,176.057
+cleburne_arf,bench_idle_end_ns,520.617
+cleburne_arf,bench_idle_start_ns,143.017
+cleburne_arf,bench_quarter_end_ns,451.705
+cleburne_arf,bench_quarter_start_ns,74.105
+cleburne_arf,bench_tensor_accesses_per_cycle,2
+cleburne_arf,cell_area_um2,4542.31
+cleburne_arf,core_area_um2,69068.6
+cleburne_arf,die_area_um2,69264.8
+cleburne_arf,excepted_endpoints,136
+cleburne_arf,exceptions,10
+cleburne_arf,hold_slack_ns,-0.459738
+cleburne_arf,max_delays_ns,0.943
+cleburne_arf,period_ns,0.943
+cleburne_arf,power_mw,78.9746
+cleburne_arf,setup_slack_ns,-0.022072
+cleburne_arf,synth_cells,16670
+cleburne_arf,timed_endpoints,37114
+cleburne_arf,wire_length_um,293452
