@@ -733,6 +733,23 @@ and M8 and M9 straps fed from the bump array at a 50 um pitch, with VDD and VSS
 alternating. The IR analysis feeds each bump as source points over its pad footprint
 on the M9 straps beneath it, rather than along the straps.
 
+The top's standard-cell grid joins its rails to M5 straps, as a partition does, with
+three exceptions at the edges (``flow/top/pdn.tcl``):
+
+- Above and below each partition, every third or second M5 track of the edge strip
+  carries a tensor pin's wire from the partition pin straight to the macro pin, so the
+  strips keep M5 straps only over the channels, the west region and the east end. The
+  strip rows there are joined by M3 straps every 2.7 um to an M4 pair along each strip,
+  which the M5 straps at both ends of each partition feed. In run top_route_2 the M5
+  straps stood on the tensor pins' tracks and left 292 router and most drc markers.
+- The first M5 strap stands one pitch inside the west edge, so that the port wires
+  leaving the west pins on M3 and M4 can climb before they meet its via stacks. The west
+  pins keep out of the strips, whose M4 straps run to the edge.
+- The grid comes 0.135 um into the floorplan's halo around each partition and reaches
+  the die's edge on M3 and M5, so that the rails on the halo's edge and on the core's
+  edge keep their vias. In run top_route_2 the spine's outermost VDD rail had vias only
+  in the west region, which read as 896 mV of drop at the spine's east end.
+
 The limit is 3% per rail at 1.25 times full-load power. Static drop scales with
 current, so at full-load power the limit is 3% / 1.25 = 2.4%. The drops of the two
 levels add and are shared as follows.

@@ -16,7 +16,7 @@ ABSTRACT_ENV := $(PARTITION_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_CLO
 ABSTRACT_INPUTS := $(PARTITION_BUILD)/$(ABSTRACT_SOURCE).odb flow/top/abstract.tcl constraints/arf_partition.func.sdc \
   flow/common.tcl flow/settings/asap7.tcl flow/settings/arf_partition.tcl
 
-TOP_TARGETS := top-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-finish top-gds top-views \
+TOP_TARGETS := top-abstract top-floorplan top-pdn top-place top-tree top-cts top-grt top-route top-eco top-finish top-gds top-views \
   top-bumps top-power-sources check-floorplan-top signoff-top
 .PHONY: $(TOP_TARGETS)
 
@@ -26,6 +26,7 @@ top-abstract: $(PARTITION_VIEWS)/arf_partition.lef $(foreach corner,ss tt ff,$(P
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
+top-tree: $(TOP_BUILD)/5_0_tree.odb
 top-cts: $(TOP_BUILD)/5_1_cts.odb
 top-grt: $(TOP_BUILD)/5_2_grt.odb
 top-route: $(TOP_BUILD)/5_3_route.odb
@@ -72,10 +73,15 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(PARTITION_VIEWS)/arf_partitio
 TOP_TIMING := $(TOP_SESSION) flow/top/corners.tcl flow/top/reports.tcl constraints/$(TOP_LEVEL).func.sdc \
   $(foreach corner,ss ff,$(PARTITION_VIEWS)/arf_partition_$(corner).lib)
 
-$(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/4_place.odb flow/top/cts.tcl $(TOP_TIMING)
+$(TOP_BUILD)/5_0_tree.odb: $(TOP_BUILD)/4_place.odb flow/top/cts.tcl $(TOP_TIMING)
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_ENV) $(OPENROAD) flow/top/cts.tcl > $(TOP_LOGS)/cts.log 2>&1 || { tail -n 20 $(TOP_LOGS)/cts.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/cts_summary.txt $(TOP_BUILD)/reports/cts_clock.txt
+
+# the tree's stage ends with a session in shift mode, which balances scan_clk and repairs hold there
+$(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/5_0_tree.odb flow/top/shift.tcl $(TOP_TIMING) constraints/$(TOP_LEVEL).shift.sdc
+	$(TOP_ENV) $(OPENROAD) flow/top/shift.tcl > $(TOP_LOGS)/shift.log 2>&1 || { tail -n 20 $(TOP_LOGS)/shift.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/cts_shift.txt
 
 $(TOP_BUILD)/5_2_grt.odb: $(TOP_BUILD)/5_1_cts.odb flow/top/global_route.tcl $(TOP_TIMING)
 	@mkdir -p $(TOP_LOGS)

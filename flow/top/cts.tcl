@@ -7,10 +7,11 @@ set_layers
 set_routing_layers -clock $clock_layers
 set_dont_use $dont_use
 
-# scan enable
-# repair skips a net under case analysis, so placement leaves scan_en driving every flop directly.
-# Its buffer tree is built here with the case analysis lifted.
-unset_case_analysis [get_ports $scan_enable]
+# scan enable and test mode
+# repair skips a net under case analysis, so placement leaves scan_en driving every flop directly,
+# and test_mode every clock gate, partition and clock mux select. Their buffer trees are built here
+# with the case analysis lifted.
+unset_case_analysis [get_ports $case_ports]
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
@@ -149,4 +150,11 @@ report_cts -out_file $out/reports/cts_tree.txt
 report_clock_arrivals $out/reports/cts_clock.txt
 report_stage cts
 
-write_checkpoint 5_1_cts
+# the APB registers, which the shift session that follows tells apart from the core's by name
+set handle [open $out/reports/cts_pclk_registers.txt w]
+foreach pin [register_clock_pins pclk] {
+  puts $handle [get_full_name [$pin instance]]
+}
+close $handle
+
+write_checkpoint 5_0_tree

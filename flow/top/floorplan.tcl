@@ -253,9 +253,10 @@ proc ordered_ports {patterns} {
 set track_ys [[$block findTrackGrid [$tech findLayer $west_pin_layer]] getGridY]
 set used {}
 set spine_y [expr {$south_y + $partition_height}]
+# the pins keep out of the edge strips, whose M4 straps run to the west edge
 foreach patterns [list $west_pins_south $west_pins_spine $west_pins_north] \
-    low [list 0.0 $spine_y [expr {$spine_y + $spine_height}]] \
-    high [list $spine_y [expr {$spine_y + $spine_height}] $die_height] {
+    low [list $south_y $spine_y [expr {$spine_y + $spine_height}]] \
+    high [list $spine_y [expr {$spine_y + $spine_height}] [expr {$north_y + $partition_height}]] {
   set ports [ordered_ports $patterns]
   set step [expr {($high - $low) / [llength $ports]}]
   set index 0

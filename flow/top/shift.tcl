@@ -1,0 +1,124 @@
+# shift mode, after the tree
+# In shift mode both clock muxes pass scan_clk, to the APB registers through the short pclk tree
+# and to the core registers through the core tree, which reaches them about 500 ps later
+# (run top_route_2). Chain 4 passes from one tree to the other, so its stitches into core registers
+# missed hold by about that much, and the APB outputs missed their hold budget against the
+# registers' mean arrival. This session reads the shift constraints alone, since OpenSTA cannot
+# replace the functional port delays that the sign-off helper sets against a reference pin.
+source flow/common.tcl
+source flow/top/corners.tcl
+source flow/top/reports.tcl
+read_db $out/5_0_tree.odb
+set ::clock_tree_built 1
+read_constraints $sdc_shift
+set_layers
+set_routing_layers -clock $clock_layers
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# the APB and core registers, as the tree stage found them under the functional clocks. OpenSTA
+# passes no edge through a clock gate whose test enable is held at 1, so in shift mode the
+# registers behind the gates have no clock arrival here and are left out; sign-off times them.
+set handle [open $out/reports/cts_pclk_registers.txt]
+set apb_names [split [string trim [read $handle]] \n]
+close $handle
+set apb_pins {}
+set core_pins {}
+set gated 0
+sta::worst_slack_cmd max
+foreach pin [register_clock_pins scan_clk] {
+  if {[catch {pin_arrival $pin [lindex $repair_corners 0]}]} {
+    incr gated
+  } elseif {[get_full_name [$pin instance]] in $apb_names} {
+    lappend apb_pins $pin
+  } else {
+    lappend core_pins $pin
+  }
+}
+if {[llength $apb_pins] != [llength $apb_names] || ![llength $core_pins]} {
+  error "[llength $apb_pins] of [llength $apb_names] APB registers and [llength $core_pins] core registers found in shift mode"
+}
+
+# how much later scan_clk reaches the core registers than the APB registers, on average over
+# the repair corners
+set core_means {}
+foreach corner $repair_corners {
+  dict set core_means $corner [mean_arrival $core_pins $corner]
+}
+proc scan_clock_offset {} {
+  set total 0.0
+  foreach corner $::repair_corners {
+    set total [expr {$total + [dict get $::core_means $corner] - [mean_arrival $::apb_pins $corner]}]
+  }
+  return [expr {$total / [llength $::repair_corners]}]
+}
+
+# scan clock balance
+# delay buffers on the APB clock mux's scan input, which pclk does not pass, until the APB
+# registers' mean arrival lies within the tolerance of the core registers'. After the first
+# buffer, as many go in at once as its delay calls for, less one.
+set mux_pin [get_pins $apb_scan_clock_pin]
+if {[llength $mux_pin] != 1} {
+  error "$apb_scan_clock_pin not found"
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set box [[sta::sta_to_db_inst [$mux_pin instance]] getBBox]
+set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+set start [scan_clock_offset]
+set offset $start
+set added 0
+set step 0.0
+while {$offset > $scan_clock_tolerance} {
+  set count 1
+  if {$step > 0.0} {
+    set count [expr {max(1, int(($offset - $scan_clock_tolerance) / $step))}]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $mux_pin -location $location \
+      -buffer_name scan_clock_delay_$added -net_name scan_clock_delay_${added}_net
+    incr added
+  }
+  if {$added > $scan_clock_max_buffers} {
+    error "scan clock balance needs more than $scan_clock_max_buffers delay buffers"
+  }
+  estimate_parasitics -placement
+  set previous $offset
+  set offset [scan_clock_offset]
+  if {$offset >= $previous} {
+    error "scan clock delay buffers do not delay the APB registers ($previous ps to $offset ps)"
+  }
+  set step [expr {($previous - $offset) / $count}]
+}
+set lines [list [format "scan_clk core_minus_apb_ps %.1f to %.1f, %d delay buffers at %s (%d APB, %d core, %d gated registers)" \
+  $start $offset $added $apb_scan_clock_pin [llength $apb_pins] [llength $core_pins] $gated]]
+detailed_placement
+estimate_parasitics -placement
+
+# hold
+# the scan stitches and ports in shift mode, with the kit's delay cells only
+lappend lines [format "shift before_repair setup_wns_ps %.1f hold_wns_ps %.1f" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+set_dont_use [get_lib_cells */BUF*]
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_use [get_lib_cells */BUF*]
+set_dont_use $dont_use
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# reports
+estimate_parasitics -placement
+foreach corner $repair_corners {
+  lappend lines [format "shift %s setup_wns_ps %.1f hold_wns_ps %.1f" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+set handle [open $out/reports/cts_shift.txt w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
+
+write_checkpoint 5_1_cts
