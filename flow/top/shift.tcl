@@ -11,25 +11,23 @@ source flow/top/reports.tcl
 read_db $out/5_0_tree.odb
 set ::clock_tree_built 1
 read_constraints $sdc_shift
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, which would leave
+# every register behind a gate without a clock here (sign-off times them), so scan_en is left
+# free while the clock is balanced
+unset_case_analysis [get_ports $scan_enable]
 set_layers
 set_routing_layers -clock $clock_layers
 set_dont_use $dont_use
 estimate_parasitics -placement
 
-# the APB and core registers, as the tree stage found them under the functional clocks. OpenSTA
-# passes no edge through a clock gate whose test enable is held at 1, so in shift mode the
-# registers behind the gates have no clock arrival here and are left out; sign-off times them.
+# the APB and core registers, as the tree stage found them under the functional clocks
 set handle [open $out/reports/cts_pclk_registers.txt]
 set apb_names [split [string trim [read $handle]] \n]
 close $handle
 set apb_pins {}
 set core_pins {}
-set gated 0
-sta::worst_slack_cmd max
 foreach pin [register_clock_pins scan_clk] {
-  if {[catch {pin_arrival $pin [lindex $repair_corners 0]}]} {
-    incr gated
-  } elseif {[get_full_name [$pin instance]] in $apb_names} {
+  if {[get_full_name [$pin instance]] in $apb_names} {
     lappend apb_pins $pin
   } else {
     lappend core_pins $pin
@@ -54,9 +52,9 @@ proc scan_clock_offset {} {
 }
 
 # scan clock balance
-# delay buffers on the APB clock mux's scan input, which pclk does not pass, until the APB
-# registers' mean arrival lies within the tolerance of the core registers'. After the first
-# buffer, as many go in at once as its delay calls for, less one.
+# delay buffers on the APB clock mux's scan input, which pclk does not pass, one at a time until
+# the APB registers' mean arrival lies within the tolerance of the core registers'. A buffer that
+# leaves the two further apart than before comes out again.
 set mux_pin [get_pins $apb_scan_clock_pin]
 if {[llength $mux_pin] != 1} {
   error "$apb_scan_clock_pin not found"
@@ -64,39 +62,41 @@ if {[llength $mux_pin] != 1} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set box [[sta::sta_to_db_inst [$mux_pin instance]] getBBox]
-set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 set start [scan_clock_offset]
 set offset $start
 set added 0
-set step 0.0
 while {$offset > $scan_clock_tolerance} {
-  set count 1
-  if {$step > 0.0} {
-    set count [expr {max(1, int(($offset - $scan_clock_tolerance) / $step))}]
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $mux_pin -location $location \
-      -buffer_name scan_clock_delay_$added -net_name scan_clock_delay_${added}_net
-    incr added
-  }
-  if {$added > $scan_clock_max_buffers} {
+  if {$added >= $scan_clock_max_buffers} {
     error "scan clock balance needs more than $scan_clock_max_buffers delay buffers"
   }
+  set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $mux_pin -location $location \
+    -buffer_name scan_clock_delay_$added -net_name scan_clock_delay_${added}_net]
   estimate_parasitics -placement
   set previous $offset
   set offset [scan_clock_offset]
   if {$offset >= $previous} {
     error "scan clock delay buffers do not delay the APB registers ($previous ps to $offset ps)"
   }
-  set step [expr {($previous - $offset) / $count}]
+  if {abs($offset) > abs($previous)} {
+    remove_buffers [list $buffer]
+    estimate_parasitics -placement
+    set offset [scan_clock_offset]
+    break
+  }
+  incr added
 }
-set lines [list [format "scan_clk core_minus_apb_ps %.1f to %.1f, %d delay buffers at %s (%d APB, %d core, %d gated registers)" \
-  $start $offset $added $apb_scan_clock_pin [llength $apb_pins] [llength $core_pins] $gated]]
+set lines [list [format "scan_clk core_minus_apb_ps %.1f to %.1f, %d delay buffers at %s (%d APB, %d core registers)" \
+  $start $offset $added $apb_scan_clock_pin [llength $apb_pins] [llength $core_pins]]]
 detailed_placement
 estimate_parasitics -placement
 
 # hold
-# the scan stitches and ports in shift mode, with the kit's delay cells only
+# the scan stitches and ports in shift mode, with the kit's delay cells only. scan_en is held at 1
+# again, as in sign-off's shift mode, so the functional inputs of the flops are not timed in this
+# mode. With it left free, 2,147 endpoints missed hold, most of them functional paths that shift
+# mode never clocks, and repair put in 2,241 delay cells.
+set_case_analysis 1 [get_ports $scan_enable]
 lappend lines [format "shift before_repair setup_wns_ps %.1f hold_wns_ps %.1f" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 set_dont_use [get_lib_cells */BUF*]
