@@ -118,3 +118,12 @@ the record's description.
      - 0
      - 447, all at the die's edge
      - 81.0% of the top's rows
+   * - top_route_3
+     - top
+     - detailed route, first optimization pass, when the session ended
+     - -18.3 ps (global route)
+     - -1,144.2 ps (global route)
+     - +3.0 ps (global route); shift +15.2 ps at SS after the tree
+     - 0
+     - 7,230 after the first pass, 3,934 in the second
+     - 81.0% of the top's rows

@@ -9,8 +9,8 @@ set_dont_use $dont_use
 
 # scan enable and test mode
 # repair skips a net under case analysis, so placement leaves scan_en driving every flop directly,
-# and test_mode every clock gate, partition and clock mux select. Their buffer trees are built here
-# with the case analysis lifted.
+# and test_mode the two clock muxes' selects. Their nets are repaired here with the case analysis
+# lifted.
 unset_case_analysis [get_ports $case_ports]
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement

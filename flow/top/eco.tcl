@@ -74,14 +74,72 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 set eco_hold [sta::worst_slack -min]
 
+# slew
+# the driver of a pin over the slew limit takes the next faster threshold voltage, so long as the
+# worst hold slack gets no worse. After global routing the scan enable tree, whose nets are under
+# case analysis in every repair, drove SE pins up to 47 ps over the limit, and a few data nets
+# were over too (run top_route_3).
+set faster {R L L SL}
+set slew_before [sta::max_slew_violation_count]
+set slew_swaps 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "the slew report names $name, which is no pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[get_property $pin direction] eq "output" || $net eq ""} {
+      set outputs [list $pin]
+    } else {
+      set outputs [get_pins -quiet -of_objects $net -filter "direction == output"]
+    }
+    foreach output $outputs {
+      dict set drivers [get_full_name [get_cells -of_objects $output]] 1
+    }
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] || ![dict exists $faster $vt]} {
+      continue
+    }
+    set replacement [[ord::get_db] findMaster $stem[dict get $faster $vt]]
+    if {$replacement eq "NULL" || [$replacement getWidth] != [[$inst getMaster] getWidth]} {
+      continue
+    }
+    set before_swap [sta::worst_slack -min]
+    $inst swapMaster $replacement
+    if {[sta::worst_slack -min] < min($before_swap, 0.0)} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      continue
+    }
+    incr changed
+  }
+  incr slew_swaps $changed
+  if {!$changed} {
+    break
+  }
+}
+set slew_after [sta::max_slew_violation_count]
+
 set handle [open $reports/eco_summary.txt w]
 puts $handle "routed_wns_ps [format %.1f $routed_wns]"
 puts $handle "routed_hold_ps [format %.1f $routed_hold]"
 puts $handle "eco_wns_ps [format %.1f $eco_wns]"
 puts $handle "hold_swaps $swaps"
 puts $handle "eco_hold_ps [format %.1f $eco_hold]"
+puts $handle "slew_swaps $slew_swaps"
+puts $handle "slew_violations $slew_before to $slew_after"
 close $handle
 puts "eco: setup [format %.1f $routed_wns] to [format %.1f $eco_wns] ps, hold [format %.1f $routed_hold] to [format %.1f $eco_hold] ps, $swaps hold swaps"
+puts "eco: $slew_swaps slew swaps, pins over the slew limit $slew_before to $slew_after"
 
 # swap list
 # extraction drops the router's patches from the database in memory, so the swaps are written out

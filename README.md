@@ -15,13 +15,17 @@ scoreboard, and has an APB register block.
 
 The partition is signed off: `make LEVEL=arf_partition finish` builds it from an empty
 folder to GDS, and its whole sign-off run ends in `SIGNOFF PASS` (run
-partition_route_3). The top level is routed to GDS with the partition's GDS merged in
-and has had its whole sign-off run (run top_route_2); it is not signed off. It misses
-setup by 22 ps on one partition's tensor write pins, shift-mode hold on the scan
-stitches from the APB clock tree into the core tree, the clock mux select's slew, and
-IR drop, and 447 rule markers remain where port wires meet the power grid at the
-die's edge. Every miss stands in `signoff/pending`. The figures below come from the
-runs named in the table and recorded in `runs/`.
+partition_route_3, rebuilt figure for figure and passed again in run top_route_3). The
+top level was routed to GDS with the partition's GDS merged in and had its whole
+sign-off run in run top_route_2; it is not signed off. That run missed setup by 22 ps
+on one partition's tensor write pins, shift-mode hold on the scan stitches from the
+APB clock tree into the core tree, the clock mux select's slew, and IR drop, and left
+447 rule markers where port wires meet the power grid at the die's edge. Run
+top_route_3 carries the fixes for the grid, the IR cause, the shift-mode clock and the
+select slew through global routing; its detailed route had not finished when its
+session ended, so the sign-off figures below are still those of top_route_2. Every
+miss stands in `signoff/pending`. The figures below come from the runs named in the
+table and recorded in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,7 +42,7 @@ runs named in the table and recorded in `runs/`.
 | Idle power | 15% of full load at most | 1.6% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
 | Quarter-load power | 38% of full load at most | 18.8% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
 | Static IR drop, partition | 0.4% at full load | 0.21% | partition_route_3 |
-| Static IR drop, top | 2.0% at full load | 127.9% on VDD, 13.2% on VSS (cause not yet found) | top_route_2 |
+| Static IR drop, top | 2.0% at full load | 127.9% on VDD, 13.2% on VSS (the spine's outer rails without vias, fixed in top_route_3, not yet measured) | top_route_2 |
 | Static IR drop at 1.25 x full load | 3% per rail, both levels | fails with the top's figure | top_route_2 |
 
 RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
@@ -58,7 +62,7 @@ result and is not committed.
 | `make signoff` | both levels from their flows through sign-off, then the own checks |
 | `make views`, `make views LEVEL=cleburne_arf` | the hand-off views of the partition or the macro (GDS, LEF, Liberty, netlist, SPEF) |
 | `make top-place` | the top level through placement, with the partition's views |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-finish`, `make top-gds` | the top level from its tree to its GDS, each stage from the one before |
+| `make top-tree`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-finish`, `make top-gds` | the top level from its tree (then the shift-mode session that balances `scan_clk` and repairs hold there) to its GDS, each stage from the one before |
 | `make checks` | the project's own checks beside sign-off (four-state run, scan shift, flat timing, power windows, targets) |
 | `make model` | the Murphi models of the tile ownership protocol (outside CI) |
 
