@@ -87,7 +87,10 @@ Supplies
 The macro has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the M9 straps of
 its grid, which is fed from a bump array at a 50 um pitch over the whole macro, with
 ``VDD`` and ``VSS`` alternating from bump to bump. The straps on M8 and M9 carry only the
-supply. The macro has no ring and needs no other supply connection.
+supply. The macro has no ring and needs no other supply connection. The grid's shapes
+that reach the die's edge on M1, M2, M4, M5, M6 and M8 are written as further pin
+shapes of ``VDD`` and ``VSS`` (``flow/top/pdn.tcl`` keeps those whose straps stay, and
+none on M3); they belong to the same nets and need no connection of their own.
 
 Clocks
 ------
