@@ -116,11 +116,14 @@ the limit to the next faster threshold voltage, where hold stays met.
 Detailed routing
 ----------------
 
-Detailed routing started at 00:10 and had 7,230 violations after its first pass
-(4,832 at the end of the pass's own repair); its first optimization pass was at 3,934
-and falling when this record was written. The session ended before the router
-finished, so the top has no routed database, GDS or sign-off run from this build,
-and the ECO stage's slew swaps have not run on a routed top. Whether the router
-leaves the die's edge clean is the open question of this run.
+The detailed router took 1 hour 48 minutes (the first pass 33 minutes, beside a CI
+run and a test session) and ended clean after five passes, where top_route_2 stopped
+at the cap of 12 with 447 markers at the die's edge::
+
+   7230 766 550 14 0
+
+``check_antennas`` reported nothing. Moving the M5 straps off the tensor pins' tracks
+and the first strap off the west pins cleared every marker that the router could not
+mend in top_route_2.
 
 .. image:: top_route_3_congestion.png

@@ -22,8 +22,9 @@ on one partition's tensor write pins, shift-mode hold on the scan stitches from 
 APB clock tree into the core tree, the clock mux select's slew, and IR drop, and left
 447 rule markers where port wires meet the power grid at the die's edge. Run
 top_route_3 carries the fixes for the grid, the IR cause, the shift-mode clock and the
-select slew through global routing; its detailed route had not finished when its
-session ended, so the sign-off figures below are still those of top_route_2. Every
+select slew, and its detailed route ended with no violation after five passes; its
+sign-off run was not made in the session that built it, so the sign-off figures
+below are still those of top_route_2. Every
 miss stands in `signoff/pending`. The figures below come from the runs named in the
 table and recorded in `runs/`.
 
