@@ -120,10 +120,10 @@ the record's description.
      - 81.0% of the top's rows
    * - top_route_3
      - top
-     - detailed route, clean
-     - -18.3 ps (global route)
-     - -1,144.2 ps (global route)
-     - +3.0 ps (global route); shift +15.2 ps at SS after the tree
+     - GDS, whole sign-off run (not signed off; routing, drc, lvs clean)
+     - -9.1 ps (sign-off), -18.3 ps at global route
+     - -109.3 ps (sign-off)
+     - met in func, -139 ps in shift at SS (sign-off)
      - 0
      - 0 after five passes
      - 81.0% of the top's rows

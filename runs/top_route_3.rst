@@ -126,4 +126,73 @@ at the cap of 12 with 447 markers at the die's edge::
 and the first strap off the west pins cleared every marker that the router could not
 mend in top_route_2.
 
+ECO and finish
+--------------
+
+The ECO stage read the extracted parasitics of the routed top::
+
+   eco: setup -10.3 to -10.3 ps, hold -2.1 to 0.3 ps, 2 hold swaps
+   eco: 3 slew swaps, pins over the slew limit 5 to 1
+   eco: 28 swaps made on the routed database, 14 left out for a different width
+
+The finish stage reported setup -10.1 ps at SS (TNS -147.2 ps) and hold +0.3 ps at
+FF, against -19.9 ps and 0.0 ps in top_route_2. The GDS was streamed with the
+partition's GDS merged in (klayout: all LEF cells have matching GDS cells, no orphan
+cells).
+
+Sign-off
+--------
+
+The top's views of the partition in the TT corner, which ``make top-gds`` does not
+write, were written by ``flow/top/abstract.tcl`` (VIEW=tt) after a first sign-off try
+stopped on the missing file; the bump source points were made again from this grid
+(``flow/top/bumps.tcl``), 0.405 um lower than the committed list. The whole sign-off
+run on this build (``signoff run signoff/cleburne_arf.toml --record``)::
+
+   PASS  lock, size, placement, structure, design, crossings, bench, equiv, coverage,
+         grid, parasitics, corners, macros, gatesim, rtl, power, mutants
+   OPEN  electrical   fail slew/func/SS: 1 pins over; worst u_core_clock_mux.u_mux/B1 0.3438 ns (at most 0.32)
+   OPEN  slack        fail setup/func/SS: -0.009102 ns (at least 0), tc7_wr_data[255] to u_partition7/tc_wr_data[255]; 30 of 16195 endpoints miss, by 0.1093 ns in all
+                      fail hold/shift/SS: -0.13914 ns (at least 0), u_transposer.gen_load_buffer[1].gen_word[1].stored_word[161]$_DFF_P_/QN to u_apb_regs.u_core_sync.stage1[0]$_DFF_P_/SI; 45 of 16195 endpoints miss, by 3.401 ns in all
+                      fail hold/shift/TT: -0.070059 ns (at least 0), the same path; 34 of 16195 endpoints miss
+                      fail hold/shift/FF: -0.052046 ns (at least 0), rst_n to u_core_reset_sync.u_sync.stage1$_DFF_P_/D; 46 of 16195 endpoints miss
+   OPEN  ir           fail drop/VDD: 2.68 % (at most 2), 18.8 mV at hold13437 (324.081, 190.08)
+                      fail drop/VSS: 2.3586 % (at most 2), 16.5 mV at hold14086 (324.621, 0.27)
+   FAIL  routing      fail pending/*: nothing fails under the pending row cleburne_arf:routing: remove the row
+   FAIL  lvs          fail pending/*: nothing fails under the pending row cleburne_arf:lvs: remove the row
+
+Routing and lvs now pass; they failed only on their pending rows, which are removed.
+The drop fell from 127.9% to 2.68%; its worst points are hold delay cells in the edge
+strips midway between two channels, the furthest point from the M5 straps that feed
+the strips' M4 pairs, so the strips want a stronger feed. Setup improved from -22.1
+to -9.1 ps. Shift-mode hold improved from -460 to -139 ps at SS: the balance holds
+on average, but the worst stitch runs from a core flop into an APB synchronizer flop
+that the shift session did not repair, and rst_n into the core reset synchronizer is
+timed for hold in shift mode and never repaired. The select slew of top_route_2 is
+gone; the scan_clk port's own net is now over the limit at the core mux.
+
+The run ended after 35 minutes, most of them in drc::
+
+   PASS  exceptions, constrained, sdc, levels, goals
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.069815 ns (at most 0.04715), u_scoreboard.command_valid$_SDFF_PN0_/CLK at 0.6593, mean 0.5895; 15 of 553 port registers over
+                      fail port_skew/func/TT/clk: 0.056109 ns (at most 0.04715), the same register; 2 of 553 port registers over
+   FAIL  drc          fail pending/*: nothing fails under the pending row cleburne_arf:drc: remove the row
+   SIGNOFF FAIL cleburne_arf (not signed off): 22 passed; failed: routing, drc, lvs, clocks; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+drc passes on the 148 windows that the deck ran (228 markers in top_route_2), and its
+row is removed as well. clocks is a new miss: the scoreboard's command register, a
+port register, sits 69.8 ps after the mean at SS, where the tree stage already put
+it 72.9 ps away (42.1 ps at global route in top_route_2); it has a pending row. So
+the top now misses setup by 9.1 ps, shift-mode hold, one slew, one port register's
+skew and the IR budget, with routing, drc and lvs clean. The run wrote its figures to
+``runs/signoff.csv`` (``--record``).
+
+Own checks on this build: ``make flat-timing`` reads func setup -61.7 ps at SS
+(``sb_owned[22]`` into partition 7's clock gate enable, 107 endpoints), func hold
+-9.9 ps at FF, shift hold -57.5 ps at FF (rst_n into the core reset synchronizer) and
+passes shift setup (top_route_2: -75.0, -7.8 and -319.4 ps). Power windows and the
+target script were not run in this session.
+
+.. image:: top_route_3.png
+
 .. image:: top_route_3_congestion.png

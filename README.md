@@ -9,42 +9,38 @@ tiles between the partitions and the vector register file through a collector
 crossbar and a transposer, tracks the ownership of the 24 tiles in a hazard
 scoreboard, and has an APB register block.
 
-![Top level after detailed routing](runs/top_route_2.png)
+![Top level after detailed routing](runs/top_route_3.png)
 
 ## Status
 
 The partition is signed off: `make LEVEL=arf_partition finish` builds it from an empty
 folder to GDS, and its whole sign-off run ends in `SIGNOFF PASS` (run
 partition_route_3, rebuilt figure for figure and passed again in run top_route_3). The
-top level was routed to GDS with the partition's GDS merged in and had its whole
-sign-off run in run top_route_2; it is not signed off. That run missed setup by 22 ps
-on one partition's tensor write pins, shift-mode hold on the scan stitches from the
-APB clock tree into the core tree, the clock mux select's slew, and IR drop, and left
-447 rule markers where port wires meet the power grid at the die's edge. Run
-top_route_3 carries the fixes for the grid, the IR cause, the shift-mode clock and the
-select slew, and its detailed route ended with no violation after five passes; its
-sign-off run was not made in the session that built it, so the sign-off figures
-below are still those of top_route_2. Every
-miss stands in `signoff/pending`. The figures below come from the runs named in the
-table and recorded in `runs/`.
+top level is routed to GDS with the partition's GDS merged in and has had its whole
+sign-off run (run top_route_3); it is not signed off. Routing, drc and lvs are clean.
+It misses setup by 9.1 ps on one partition's tensor write pins, shift-mode hold by
+139 ps on scan stitches from core flops into APB synchronizer flops, the slew limit
+on the scan_clk port's net, the skew limit on one port register, and the IR budget by
+0.7 points in the edge strips. Every miss stands in `signoff/pending`. The figures
+below come from the runs named in the table and recorded in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +13.2 ps, hold +4.7 ps (sign-off) | partition_route_3 |
-| Core clock, top, routed | 943 ps at SS, hold at FF | WNS -22.1 ps in func, hold met in func and -460 ps in shift (sign-off) | top_route_2 |
+| Core clock, top, routed | 943 ps at SS, hold at FF | WNS -9.1 ps in func, hold met in func and -139 ps in shift at SS (sign-off) | top_route_3 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
 | Partition utilization | 52% | 50.6% after routing | partition_route_3 |
-| Channels between partitions | 12 um at most | 2.5 um | top_route_2 (floorplan) |
-| Spine height | 24.3 um derived minimum | 24.3 um | top_route_2 (floorplan) |
+| Channels between partitions | 12 um at most | 2.5 um | top_route_3 (floorplan) |
+| Spine height | 24.3 um derived minimum | 24.3 um | top_route_3 (floorplan) |
 | SLVT share | 35% of cells at most | 0.3% of the partition's cells (54 of 17,976) | partition_route_3 |
 | Flops behind clock gates | 95% at least | 98.7% over the macro | scripts/check_targets.tcl, placed netlists |
 | Idle power | 15% of full load at most | 1.6% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
 | Quarter-load power | 38% of full load at most | 18.8% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
 | Static IR drop, partition | 0.4% at full load | 0.21% | partition_route_3 |
-| Static IR drop, top | 2.0% at full load | 127.9% on VDD, 13.2% on VSS (the spine's outer rails without vias, fixed in top_route_3, not yet measured) | top_route_2 |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | fails with the top's figure | top_route_2 |
+| Static IR drop, top | 2.0% at full load | 2.68% on VDD, 2.36% on VSS, in the edge strips | top_route_3 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | 3.6% (2.68% + 0.21%, times 1.25) | top_route_3, partition_route_3 |
 
 RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
 to `rtl/` names in its commit the report, review finding or failing test behind it.
