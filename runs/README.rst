@@ -127,3 +127,7 @@ the record's description.
      - 0
      - 0 after five passes
      - 81.0% of the top's rows
+
+Records of the own checks on a run's final netlists, beside the table:
+checks_top_route_3 (power windows and targets on the final netlists and parasitics of
+run top_route_3).

@@ -34,10 +34,10 @@ below come from the runs named in the table and recorded in `runs/`.
 | Partition utilization | 52% | 50.6% after routing | partition_route_3 |
 | Channels between partitions | 12 um at most | 2.5 um | top_route_3 (floorplan) |
 | Spine height | 24.3 um derived minimum | 24.3 um | top_route_3 (floorplan) |
-| SLVT share | 35% of cells at most | 0.3% of the partition's cells (54 of 17,976) | partition_route_3 |
-| Flops behind clock gates | 95% at least | 98.7% over the macro | scripts/check_targets.tcl, placed netlists |
-| Idle power | 15% of full load at most | 1.6% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
-| Quarter-load power | 38% of full load at most | 18.8% (estimate, no clock tree) | scripts/power_windows.sh, synthesized netlist |
+| SLVT share | 35% of cells at most | 1.2% of the macro's cells (1,909 of 164,868) | checks_top_route_3 (final netlists of top_route_3) |
+| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | checks_top_route_3 (final netlists of top_route_3) |
+| Idle power | 15% of full load at most | 7.0% (5.45 of 78.1 mW at TT) | checks_top_route_3 (final netlists and parasitics of top_route_3) |
+| Quarter-load power | 38% of full load at most | 24.8% (19.4 of 78.1 mW at TT) | checks_top_route_3 (final netlists and parasitics of top_route_3) |
 | Static IR drop, partition | 0.4% at full load | 0.21% | partition_route_3 |
 | Static IR drop, top | 2.0% at full load | 2.68% on VDD, 2.36% on VSS, in the edge strips | top_route_3 |
 | Static IR drop at 1.25 x full load | 3% per rail, both levels | 3.6% (2.68% + 0.21%, times 1.25) | top_route_3, partition_route_3 |
