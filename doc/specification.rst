@@ -742,6 +742,12 @@ three exceptions at the edges (``flow/top/pdn.tcl``):
   strip rows there are joined by M3 straps every 2.7 um to an M4 pair along each strip,
   which the M5 straps at both ends of each partition feed. In run top_route_2 the M5
   straps stood on the tensor pins' tracks and left 292 router and most drc markers.
+  Fed only there, the M4 pair dropped 2.68% midway between two channels in run
+  top_route_3. The pins stand every third M5 track (0.144 um on a 0.048 um pitch), so
+  the track beside a pin is free: every fourth pin, a minimum-width M5 strap on that
+  track joins the strip's M6 pair, which M7 feeds every 10.8 um, to its M4 pair,
+  alternately VDD and VSS, with single-cut vias 48 nm apart. The drop of run
+  top_route_3's layout with these straps added fell to 1.08% on VDD.
 - The first M5 strap stands one pitch inside the west edge, so that the port wires
   leaving the west pins on M3 and M4 can climb before they meet its via stacks. The west
   pins keep out of the strips, whose M4 straps run to the edge.

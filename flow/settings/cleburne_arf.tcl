@@ -95,6 +95,11 @@ set strap_m4 {-width 0.408 -spacing 0.48}
 set strip_m4_inset 0.45
 set strip_pin_clearance 0.2
 set strip_slack 0.2
+# M5 feed straps between the tensor pins' wires, one every so many pins, alternately VDD and VSS;
+# their single vias stand 48 nm apart, against 34 nm in the via spacing rule
+set strip_feed_width 0.024
+set strip_feed_every 4
+set strip_feed_cut_pitch {V4 0.072 V5 0.08}
 # the grid comes this close to a partition, inside the floorplan's halo, so that the rails on the
 # halo's edge, the spine's outermost and the strips' innermost, keep their vias
 set pdn_halo_y 0.405
@@ -127,11 +132,24 @@ set clock_layers M4-M7
 set macro_cluster_size 2
 set macro_cluster_diameter 30
 # each partition pin is moved to within this of its target, one delay buffer at a time
-set clock_trim_tolerance 8
+set clock_trim_tolerance 5
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+# the partitions' registers are clocked this much after the top's mean: their tensor inputs had
+# 9.1 ps less setup slack than their outputs' 58 ps at SS where a pin came early (run top_route_3)
+set partition_clock_lead 10
+# a clock buffer whose driven buffers spread wider than this moves to their middle if that brings
+# the port registers nearer the mean; port registers further than the target from the mean are
+# moved in the tree (sign-off allows 47 ps at every corner)
+set clock_spread_limit 40
+set port_skew_target 30
 # in shift mode the APB registers take scan_clk through delay buffers on this mux input, until
 # their mean arrival is within the tolerance of the core registers'
 set apb_scan_clock_pin u_apb_clock_mux.u_mux/B1
+set core_scan_clock_pin u_core_clock_mux.u_mux/B1
+set scan_clock_repeater BUFx4f_ASAP7_75t_L
+# the shift session holds scan_en at these flops' SE pins rather than at the port
+set scan_flop_pattern SDFH*
 set scan_clock_tolerance 10
 set scan_clock_max_buffers 60
 

@@ -47,8 +47,12 @@ report_clock_arrivals $out/reports/cts_clock_built.txt
 
 # partition clock pins
 # the tree builder delays each partition pin as far as the latest register branch. Each pin is
-# brought to the registers' mean arrival less the view's insertion delay, by taking out the delay
-# buffers that drive it alone or by adding more.
+# brought to the registers' mean arrival less the view's insertion delay, plus a small lead for the
+# tensor inputs, by taking out the delay buffers that drive it alone or by adding more. In run
+# top_route_3 the one delay buffer size left partition 7 12.6 ps early at SS, where its tensor
+# inputs then missed setup by 9.1 ps while its outputs kept 58 ps: so each added buffer is the one
+# of several sizes and threshold voltages that comes nearest the target, and the target lies
+# after the mean.
 set register_pins [register_clock_pins clk]
 set means {}
 set insertions {}
@@ -64,7 +68,7 @@ proc partition_offset {pin} {
     set arrival [expr {[pin_arrival $pin $corner] + [dict get $::insertions $corner]}]
     set total [expr {$total + $arrival - [dict get $::means $corner]}]
   }
-  return [expr {$total / [llength $::repair_corners]}]
+  return [expr {$total / [llength $::repair_corners] - $::partition_clock_lead}]
 }
 
 set block [ord::get_db_block]
@@ -77,7 +81,7 @@ foreach name [concat $north_row $south_row] {
   set start [partition_offset $pin]
   set offset $start
   set removed 0
-  set added 0
+  set added {}
   while {$offset > $clock_trim_tolerance} {
     set net [$iterm getNet]
     set driver [[$net getFirstOutput] getInst]
@@ -97,27 +101,193 @@ foreach name [concat $north_row $south_row] {
   set box [$iterm getBBox]
   set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
   while {$offset < -$clock_trim_tolerance} {
-    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin -location $location \
-      -buffer_name clock_trim_$inserted -net_name clock_trim_${inserted}_net]
-    incr inserted
-    estimate_parasitics -placement
-    set previous $offset
-    set offset [partition_offset $pin]
-    if {abs($offset) > abs($previous)} {
-      remove_buffers [list $buffer]
+    # each size in turn, and the one that lands nearest the target stays
+    set best ""
+    set best_offset $offset
+    foreach cell $clock_trim_cells {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+        -buffer_name clock_trim_$inserted -net_name clock_trim_${inserted}_net]
       estimate_parasitics -placement
-      set offset [partition_offset $pin]
+      set trial [partition_offset $pin]
+      remove_buffers [list $buffer]
+      if {abs($trial) < abs($best_offset)} {
+        set best $cell
+        set best_offset $trial
+      }
+    }
+    if {$best eq ""} {
+      estimate_parasitics -placement
       break
     }
-    incr added
+    insert_buffer -buffer_cell $best -load_pins $pin -location $location \
+      -buffer_name clock_trim_$inserted -net_name clock_trim_${inserted}_net
+    incr inserted
+    lappend added $best
+    estimate_parasitics -placement
+    set offset [partition_offset $pin]
   }
-  lappend trim_lines [format "%s offset_ps %.1f to %.1f, %d delay buffers removed, %d added" \
-    $name $start $offset $removed $added]
+  lappend trim_lines [format "%s offset_ps %.1f to %.1f from a lead of %.1f, %d delay buffers removed, added: %s" \
+    $name $start $offset $partition_clock_lead $removed [expr {[llength $added] ? [join $added] : "none"}]]
 }
 set handle [open $out/reports/cts_partition_pins.txt w]
 puts $handle [join $trim_lines \n]
 close $handle
 puts [join $trim_lines \n]
+detailed_placement
+estimate_parasitics -placement
+
+# port registers
+# sign-off holds the registers on port paths to a window about the mean arrival. In run top_route_3
+# the tree left one clock buffer driving fifteen leaves spread over 95 um of the spine, and the
+# port registers on the leaves furthest from it came 72 to 91 ps after the mean at SS, against 47
+# ps allowed. First every clock buffer that drives others over a wide spread moves to the middle
+# of them, where it stays if the port registers' worst offset falls; then each port register
+# still outside the target is clocked from one level higher in the tree if it is late, or through
+# a delay buffer if it is early, while that brings it nearer the mean.
+proc port_clock_pins {} {
+  set found {}
+  foreach pin [register_clock_pins clk] {
+    if {[dict exists $::port_names [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+# {worst offset, its pin}, with each register's offset taken at the corner where it is furthest
+# from that corner's mean
+proc port_offsets {} {
+  sta::worst_slack_cmd max
+  set all [register_clock_pins clk]
+  set offsets {}
+  foreach corner $::repair_corners {
+    set mean [mean_arrival $all $corner]
+    foreach pin $::port_pins {
+      set offset [expr {[pin_arrival $pin $corner] - $mean}]
+      if {![dict exists $offsets $pin] || abs($offset) > abs([dict get $offsets $pin])} {
+        dict set offsets $pin $offset
+      }
+    }
+  }
+  return $offsets
+}
+proc worst_port_offset {} {
+  set worst 0.0
+  dict for {pin offset} [port_offsets] {
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+set port_names [port_registers]
+set port_pins [port_clock_pins]
+set start_worst [worst_port_offset]
+set worst $start_worst
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  if {[llength $xs] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < $clock_spread_limit * $dbu} {
+    continue
+  }
+  set old [$inst getLocation]
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  estimate_parasitics -placement
+  set trial [worst_port_offset]
+  if {$trial < $worst} {
+    set worst $trial
+    incr moved
+  } else {
+    $inst setLocation {*}$old
+  }
+}
+estimate_parasitics -placement
+set port_lines [list [format "port registers %d, worst offset %.1f ps, %.1f ps after %d clock buffers moved" \
+  [llength $port_pins] $start_worst $worst $moved]]
+
+set settled {}
+set delayed 0
+set raised 0
+while {1} {
+  set offsets [port_offsets]
+  set pin ""
+  set offset 0.0
+  dict for {candidate value} $offsets {
+    if {![dict exists $settled $candidate] && abs($value) > abs($offset)} {
+      set pin $candidate
+      set offset $value
+    }
+  }
+  if {$pin eq "" || abs($offset) <= $port_skew_target} {
+    break
+  }
+  dict set settled $pin 1
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set name [get_full_name $pin]
+  if {$offset > 0} {
+    # late: clocked from the net that drives its leaf buffer
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set upper ""
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set upper [$input getNet]
+      }
+    }
+    if {$upper eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $upper
+    estimate_parasitics -placement
+    set trial [dict get [port_offsets] $pin]
+    if {abs($trial) < abs($offset)} {
+      incr raised
+      lappend port_lines [format "%s %+.1f to %+.1f ps, clocked from %s" $name $offset $trial [$upper getName]]
+    } else {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+    }
+  } else {
+    # early: through a delay buffer
+    set box [$iterm getBBox]
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin -location $location \
+      -buffer_name port_clock_delay_$delayed -net_name port_clock_delay_${delayed}_net]
+    estimate_parasitics -placement
+    set trial [dict get [port_offsets] $pin]
+    if {abs($trial) < abs($offset)} {
+      incr delayed
+      lappend port_lines [format "%s %+.1f to %+.1f ps through a delay buffer" $name $offset $trial]
+    } else {
+      remove_buffers [list $buffer]
+      estimate_parasitics -placement
+    }
+  }
+}
+lappend port_lines [format "worst port offset %.1f ps: %d registers clocked one level higher, %d delayed" \
+  [worst_port_offset] $raised $delayed]
+set handle [open $out/reports/cts_port_registers.txt w]
+puts $handle [join $port_lines \n]
+close $handle
+puts [join $port_lines \n]
 detailed_placement
 estimate_parasitics -placement
 

@@ -241,5 +241,98 @@ foreach span $spans name $north_row {
 puts [format "pdn: %d M5 strap pieces taken out of the strips above the tensor pins, with %d vias, %d terminal shapes" \
   $m5_removed $vias_removed $pins_dropped]
 
+# strip feeds
+# fed only beside each partition, the strip's M4 pair dropped 2.68% of the supply midway between
+# two channels, against about 1.7% beside them and 0.5% in the west region, where M5 straps cross
+# the strip (run top_route_3). The tensor pins stand every third M5 track, so the track next to
+# a pin is free: every few pins a minimum-width M5 strap there joins the strip's M6 pair, which
+# M7 feeds every 10.8 um, down to its M4 pair, with single-cut vias at the kit's default via sizes
+# spaced wider than the cut spacing rule.
+set tech [[ord::get_db] getTech]
+set m5_layer [$tech findLayer M5]
+set feed_width [expr {round($strip_feed_width * $dbu)}]
+set m5_pitch [$m5_layer getPitch]
+set feed_cut_pitch_v4 [expr {round([dict get $strip_feed_cut_pitch V4] * $dbu)}]
+set feed_cut_pitch_v5 [expr {round([dict get $strip_feed_cut_pitch V5] * $dbu)}]
+set via45 [$tech findVia VIA45]
+set via56 [$tech findVia VIA56]
+if {$via45 eq "NULL" || $via56 eq "NULL"} {
+  error "the kit's VIA45 or VIA56 is missing"
+}
+# the strip's straps of a net on a layer, by the y range of their shapes
+proc strip_strap {net layer width north} {
+  set found {}
+  foreach box [grid_boxes $layer $width] {
+    if {[in_strip $box] && [[[$box getSWire] getNet] getName] eq $net
+        && (([$box yMin] / double($::dbu) >= $::north_bottom) == $north)} {
+      lappend found [list [$box yMin] [$box yMax]]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[expr {$north ? "north" : "south"}] strip: [llength $found] $layer straps of $net, not one"
+  }
+  return [lindex $found 0]
+}
+# cut centres along y, at the pitch, as many as fit with the via's enclosure inside the strap
+proc cut_centres {range pitch enclosure} {
+  lassign $range y0 y1
+  set middle [expr {($y0 + $y1) / 2}]
+  set count [expr {int((($y1 - $y0) / 2.0 - $enclosure) / $pitch)}]
+  set centres {}
+  for {set k -$count} {$k <= $count} {incr k} {
+    lappend centres [expr {$middle + $k * $pitch}]
+  }
+  return $centres
+}
+set feed_count 0
+set feed_cuts 0
+foreach north {1 0} row [list $north_row $south_row] {
+  set m4 {}
+  set m6 {}
+  foreach net {VDD VSS} {
+    dict set m4 $net [strip_strap $net M4 [dict get $strap_m4 -width] $north]
+    dict set m6 $net [strip_strap $net M6 [dict get $strap_m6 -width] $north]
+  }
+  foreach name $row {
+    set pins {}
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[outer_pin $iterm]} {
+        set pin [$iterm getBBox]
+        lappend pins [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      }
+    }
+    set pins [lsort -integer $pins]
+    set net VDD
+    set gap 0
+    foreach x $pins next [lrange $pins 1 end] {
+      if {$next eq "" || [incr gap] < $strip_feed_every} {
+        continue
+      }
+      # the first track past the pin must be free, and the next pin at least two tracks further
+      if {$next - $x < 3 * $m5_pitch} {
+        continue
+      }
+      set gap 0
+      set strap_x [expr {$x + $m5_pitch}]
+      lassign [dict get $m4 $net] a0 a1
+      lassign [dict get $m6 $net] b0 b1
+      set swire [lindex [[$block findNet $net] getSWires] 0]
+      odb::dbSBox_create $swire $m5_layer [expr {$strap_x - $feed_width / 2}] [expr {min($a0, $b0)}] \
+        [expr {$strap_x + $feed_width / 2}] [expr {max($a1, $b1)}] STRIPE
+      foreach y [cut_centres [list $a0 $a1] $feed_cut_pitch_v4 [expr {round(0.023 * $dbu)}]] {
+        odb::dbSBox_create $swire $via45 $strap_x $y STRIPE
+        incr feed_cuts
+      }
+      foreach y [cut_centres [list $b0 $b1] $feed_cut_pitch_v5 [expr {round(0.027 * $dbu)}]] {
+        odb::dbSBox_create $swire $via56 $strap_x $y STRIPE
+        incr feed_cuts
+      }
+      incr feed_count
+      set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    }
+  }
+}
+puts [format "pdn: %d M5 feed straps with %d cuts across the strips" $feed_count $feed_cuts]
+
 check_supplies
 write_checkpoint 3_pdn

@@ -10,11 +10,45 @@ source flow/top/corners.tcl
 source flow/top/reports.tcl
 read_db $out/5_0_tree.odb
 set ::clock_tree_built 1
-read_constraints $sdc_shift
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1, which would leave
-# every register behind a gate without a clock here (sign-off times them), so scan_en is left
-# free while the clock is balanced
-unset_case_analysis [get_ports $scan_enable]
+
+# shift constraints with scan_en held at the flops
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, which leaves every
+# register behind a gate without a clock (sign-off times them). In run top_route_3 this session
+# therefore neither saw nor repaired the stitches from gated registers, and sign-off found hold
+# misses of up to 139 ps there; the port delays also counted from a mean arrival without those
+# registers. So this session reads the shift constraints with scan_en's case analysis moved from
+# the port to the scan flops' SE pins: every flop still takes its scan input, and the gates pass
+# the clock.
+set handle [open $sdc_shift]
+set sdc_lines [split [read $handle] \n]
+close $handle
+set port_case "set_case_analysis 1 \[get_ports $scan_enable\]"
+set found [lsearch -all -regexp $sdc_lines "^\\s*[string map {[ \\[ ] \\]} $port_case]\\s*$"]
+if {[llength $found] != 1} {
+  error "$sdc_shift: [llength $found] lines hold $scan_enable at the port, not one"
+}
+set held "set_case_analysis 1 \[get_pins -of_objects \[get_cells -filter {ref_name =~ $scan_flop_pattern} *\] -filter {name == SE}\]"
+set sdc_lines [lreplace $sdc_lines $found $found $held]
+set session_sdc $out/reports/shift_session.sdc
+set handle [open $session_sdc w]
+puts $handle [join $sdc_lines \n]
+close $handle
+read_constraints $session_sdc
+set se_pins [get_pins -of_objects [get_cells -filter "ref_name =~ $scan_flop_pattern" *] -filter "name == SE"]
+if {[llength $se_pins] < 1000} {
+  error "scan_en held at [llength $se_pins] scan flops only"
+}
+# with scan_en free at the gates, OpenSTA checks it against the clock there; in shift it is held
+# high for the whole test, so those checks do not apply
+set gate_se_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input && name == SE"]
+if {![llength $gate_se_pins]} {
+  error "no clock gate test enable found"
+}
+set_false_path -to $gate_se_pins
+# held at the pin rather than at the port, scan_en still leaves OpenSTA checking the flops' D
+# inputs (the first trial repaired hold on 1,048 of them, functional paths that shift never
+# clocks), so they are taken out as sign-off's port case takes them out
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ $scan_flop_pattern" *] -filter "name == D"]
 set_layers
 set_routing_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -36,6 +70,26 @@ foreach pin [register_clock_pins scan_clk] {
 if {[llength $apb_pins] != [llength $apb_names] || ![llength $core_pins]} {
   error "[llength $apb_pins] of [llength $apb_names] APB registers and [llength $core_pins] core registers found in shift mode"
 }
+
+# scan_clk repeater
+# the port's input buffer drove the core clock mux across half the die, and sign-off read 0.344 ns
+# of slew at the mux against 0.32 ns (run top_route_3): a repeater midway takes half the wire
+set core_pin [get_pins $core_scan_clock_pin]
+if {[llength $core_pin] != 1} {
+  error "$core_scan_clock_pin not found"
+}
+set core_iterm [sta::sta_to_db_pin $core_pin]
+set driver [[$core_iterm getNet] getFirstOutput]
+if {$driver eq "NULL"} {
+  error "$core_scan_clock_pin has no driver"
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set from [[$driver getInst] getBBox]
+set to [[$core_iterm getInst] getBBox]
+set midway [list [expr {([$from xMin] + [$to xMin]) / 2.0 / $dbu}] [expr {([$from yMin] + [$to yMin]) / 2.0 / $dbu}]]
+insert_buffer -buffer_cell $scan_clock_repeater -load_pins $core_pin -location $midway \
+  -buffer_name scan_clock_repeater -net_name scan_clock_repeater_net
+estimate_parasitics -placement
 
 # how much later scan_clk reaches the core registers than the APB registers, on average over
 # the repair corners
@@ -92,15 +146,19 @@ detailed_placement
 estimate_parasitics -placement
 
 # hold
-# the scan stitches and ports in shift mode, with the kit's delay cells only. scan_en is held at 1
-# again, as in sign-off's shift mode, so the functional inputs of the flops are not timed in this
-# mode. With it left free, 2,147 endpoints missed hold, most of them functional paths that shift
+# the scan stitches and ports in shift mode, with the kit's delay cells only. With scan_en held at
+# every scan flop, as in sign-off's shift mode, the functional inputs of the flops are not timed.
+# With it left free there, 2,147 endpoints missed hold, most of them functional paths that shift
 # mode never clocks, and repair put in 2,241 delay cells.
-set_case_analysis 1 [get_ports $scan_enable]
 lappend lines [format "shift before_repair setup_wns_ps %.1f hold_wns_ps %.1f" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 set_dont_use [get_lib_cells */BUF*]
 unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+# legalizing the delay cells cost up to 16 ps of hold at SS in the first trial: a second pass
+# repairs what it moved
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 unset_dont_use [get_lib_cells */BUF*]
 set_dont_use $dont_use
