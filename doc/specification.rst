@@ -538,9 +538,17 @@ both modes. Only ``func`` and ``shift`` are timed.
 
 The partition clock pins sit at the middle of the inner edge of each partition. The
 top clock tree is balanced against the insertion delay that the timing views of the
-partitions give. Port registers are free-running, singly gated or doubly gated, and
-the tree must bring them all near the mean arrival at the ports to meet the skew
-window of sign-off.
+partitions give, with each partition's registers clocked 10 ps after the top's mean
+(the tensor inputs into a partition have less setup slack than its outputs). Port
+registers are free-running, singly gated or doubly gated, and the tree must bring them
+all near the mean arrival at the ports to meet the skew window of sign-off: the tree
+stage moves wide-spread clock buffers to the middle of their loads, and clocks a late
+port register from one level higher in the tree (``flow/top/cts.tcl``).
+
+In shift mode both clock muxes pass ``scan_clk``. The flow's shift session delays
+the APB mux's scan input until the APB registers' mean arrival matches the core
+registers', and repairs hold with ``scan_en`` held at the scan flops' SE pins, so that
+the clock gates pass the clock in OpenSTA as they do in sign-off.
 
 Scan uses five chains, stitched by placement after synthesis. The RTL ties each
 ``scan_out`` low and wires the chain order between the partitions.
@@ -746,8 +754,8 @@ three exceptions at the edges (``flow/top/pdn.tcl``):
   top_route_3. The pins stand every third M5 track (0.144 um on a 0.048 um pitch), so
   the track beside a pin is free: every fourth pin, a minimum-width M5 strap on that
   track joins the strip's M6 pair, which M7 feeds every 10.8 um, to its M4 pair,
-  alternately VDD and VSS, with single-cut vias 48 nm apart. The drop of run
-  top_route_3's layout with these straps added fell to 1.08% on VDD.
+  alternately VDD and VSS, with single-cut vias 48 nm apart. Run top_route_4, with
+  these straps, read 1.04% on VDD and 1.05% on VSS, and its drc passed.
 - The first M5 strap stands one pitch inside the west edge, so that the port wires
   leaving the west pins on M3 and M4 can climb before they meet its via stacks. The west
   pins keep out of the strips, whose M4 straps run to the edge.
@@ -780,7 +788,9 @@ The top takes the larger share because its path from alternating bumps through M
 M8 is the long one, while a partition drops a few tenths of a percent from its
 pins. The M8 and M9 straps are sized from the top's share. Sign-off checks each level
 against its share, and the project's target script reports the sum scaled to 1.25
-times full load. No IR figure exists until those runs are made.
+times full load. Run top_route_4 reads 1.04% (VDD) and 1.05% (VSS) at the top and
+run partition_route_3 0.18% and 0.21% in the partition: 1.52% and 1.57% at 1.25
+times full load.
 
 Power plan
 ----------

@@ -79,7 +79,8 @@ $(TOP_BUILD)/5_0_tree.odb: $(TOP_BUILD)/4_place.odb flow/top/cts.tcl $(TOP_TIMIN
 	@cat $(TOP_BUILD)/reports/cts_summary.txt $(TOP_BUILD)/reports/cts_clock.txt
 
 # the tree's stage ends with a session in shift mode, which balances scan_clk and repairs hold there
-$(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/5_0_tree.odb flow/top/shift.tcl $(TOP_TIMING) constraints/$(TOP_LEVEL).shift.sdc
+$(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/5_0_tree.odb flow/top/shift.tcl flow/top/shift_constraints.tcl $(TOP_TIMING) \
+    constraints/$(TOP_LEVEL).shift.sdc
 	$(TOP_ENV) $(OPENROAD) flow/top/shift.tcl > $(TOP_LOGS)/shift.log 2>&1 || { tail -n 20 $(TOP_LOGS)/shift.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/cts_shift.txt
 

@@ -127,6 +127,15 @@ the record's description.
      - 0
      - 0 after five passes
      - 81.0% of the top's rows
+   * - top_route_4
+     - top
+     - GDS, whole sign-off run (not signed off; func timing, IR, electrical, port skew, routing, drc, lvs met)
+     - +6.7 ps (sign-off), -30.9 ps at global route
+     - 0 (sign-off)
+     - +0.5 ps in func, -197 ps in shift at SS (sign-off)
+     - 0
+     - 0 after seven passes
+     - 81.0% of the top's rows
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of

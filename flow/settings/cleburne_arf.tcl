@@ -142,7 +142,11 @@ set partition_clock_lead 10
 # the port registers nearer the mean; port registers further than the target from the mean are
 # moved in the tree (sign-off allows 47 ps at every corner)
 set clock_spread_limit 40
-set port_skew_target 30
+set port_skew_target 45
+# a port register is clocked earlier only while its data inputs keep this much setup slack, as
+# placement estimates it, before hold repair: in run top_route_4 a register moved from +44 to +3 ps
+# missed setup by 31 ps at global route behind a hold delay cell
+set port_move_setup_floor 60
 # in shift mode the APB registers take scan_clk through delay buffers on this mux input, until
 # their mean arrival is within the tolerance of the core registers'
 set apb_scan_clock_pin u_apb_clock_mux.u_mux/B1

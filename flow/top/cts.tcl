@@ -177,6 +177,20 @@ proc worst_port_offset {} {
   }
   return $worst
 }
+# the worst setup slack at a register's data inputs
+proc data_setup_slack {pin} {
+  set worst 1e9
+  foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+    if {[get_full_name $input] eq [get_full_name $pin]} {
+      continue
+    }
+    set slack [get_property $input slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
 set port_names [port_registers]
 set port_pins [port_clock_pins]
 set start_worst [worst_port_offset]
@@ -253,11 +267,16 @@ while {1} {
     if {$upper eq ""} {
       continue
     }
+    set slack_before [data_setup_slack $pin]
     $iterm disconnect
     $iterm connect $upper
     estimate_parasitics -placement
     set trial [dict get [port_offsets] $pin]
-    if {abs($trial) < abs($offset)} {
+    # the earlier clock takes setup slack from the register's own inputs: in run top_route_4 a
+    # register moved from +44 to +3 ps kept 7 ps here, from placement, and missed by 31 ps at
+    # global route behind a hold delay cell
+    set slack_after [data_setup_slack $pin]
+    if {abs($trial) < abs($offset) && $slack_after >= min($slack_before, $port_move_setup_floor)} {
       incr raised
       lappend port_lines [format "%s %+.1f to %+.1f ps, clocked from %s" $name $offset $trial [$upper getName]]
     } else {

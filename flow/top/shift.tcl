@@ -11,44 +11,8 @@ source flow/top/reports.tcl
 read_db $out/5_0_tree.odb
 set ::clock_tree_built 1
 
-# shift constraints with scan_en held at the flops
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1, which leaves every
-# register behind a gate without a clock (sign-off times them). In run top_route_3 this session
-# therefore neither saw nor repaired the stitches from gated registers, and sign-off found hold
-# misses of up to 139 ps there; the port delays also counted from a mean arrival without those
-# registers. So this session reads the shift constraints with scan_en's case analysis moved from
-# the port to the scan flops' SE pins: every flop still takes its scan input, and the gates pass
-# the clock.
-set handle [open $sdc_shift]
-set sdc_lines [split [read $handle] \n]
-close $handle
-set port_case "set_case_analysis 1 \[get_ports $scan_enable\]"
-set found [lsearch -all -regexp $sdc_lines "^\\s*[string map {[ \\[ ] \\]} $port_case]\\s*$"]
-if {[llength $found] != 1} {
-  error "$sdc_shift: [llength $found] lines hold $scan_enable at the port, not one"
-}
-set held "set_case_analysis 1 \[get_pins -of_objects \[get_cells -filter {ref_name =~ $scan_flop_pattern} *\] -filter {name == SE}\]"
-set sdc_lines [lreplace $sdc_lines $found $found $held]
-set session_sdc $out/reports/shift_session.sdc
-set handle [open $session_sdc w]
-puts $handle [join $sdc_lines \n]
-close $handle
-read_constraints $session_sdc
-set se_pins [get_pins -of_objects [get_cells -filter "ref_name =~ $scan_flop_pattern" *] -filter "name == SE"]
-if {[llength $se_pins] < 1000} {
-  error "scan_en held at [llength $se_pins] scan flops only"
-}
-# with scan_en free at the gates, OpenSTA checks it against the clock there; in shift it is held
-# high for the whole test, so those checks do not apply
-set gate_se_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input && name == SE"]
-if {![llength $gate_se_pins]} {
-  error "no clock gate test enable found"
-}
-set_false_path -to $gate_se_pins
-# held at the pin rather than at the port, scan_en still leaves OpenSTA checking the flops' D
-# inputs (the first trial repaired hold on 1,048 of them, functional paths that shift never
-# clocks), so they are taken out as sign-off's port case takes them out
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ $scan_flop_pattern" *] -filter "name == D"]
+# shift constraints with scan_en held at the flops (flow/top/shift_constraints.tcl)
+source flow/top/shift_constraints.tcl
 set_layers
 set_routing_layers -clock $clock_layers
 set_dont_use $dont_use

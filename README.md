@@ -9,7 +9,7 @@ tiles between the partitions and the vector register file through a collector
 crossbar and a transposer, tracks the ownership of the 24 tiles in a hazard
 scoreboard, and has an APB register block.
 
-![Top level after detailed routing](runs/top_route_3.png)
+![Top level after detailed routing](runs/top_route_4.png)
 
 ## Status
 
@@ -17,30 +17,31 @@ The partition is signed off: `make LEVEL=arf_partition finish` builds it from an
 folder to GDS, and its whole sign-off run ends in `SIGNOFF PASS` (run
 partition_route_3, rebuilt figure for figure and passed again in run top_route_3). The
 top level is routed to GDS with the partition's GDS merged in and has had its whole
-sign-off run (run top_route_3); it is not signed off. Routing, drc and lvs are clean.
-It misses setup by 9.1 ps on one partition's tensor write pins, shift-mode hold by
-139 ps on scan stitches from core flops into APB synchronizer flops, the slew limit
-on the scan_clk port's net, the skew limit on one port register, and the IR budget by
-0.7 points in the edge strips. Every miss stands in `signoff/pending`. The figures
-below come from the runs named in the table and recorded in `runs/`.
+sign-off run (run top_route_4); it is not signed off. Routing, drc, lvs, IR,
+electrical limits, port skew and functional setup and hold are met. It misses
+shift-mode hold by 197 ps at SS on the APB and reset inputs, flop D inputs that the
+flow's shift session had wrongly made false paths (now timed in the scripts, not yet
+rerun), and the clock slew limit on 17 port registers that the tree stage clocked
+from a long net. Every miss stands in `signoff/pending`. The
+figures below come from the runs named in the table and recorded in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +13.2 ps, hold +4.7 ps (sign-off) | partition_route_3 |
-| Core clock, top, routed | 943 ps at SS, hold at FF | WNS -9.1 ps in func, hold met in func and -139 ps in shift at SS (sign-off) | top_route_3 |
+| Core clock, top, routed | 943 ps at SS, hold at FF | WNS +6.7 ps and hold +0.5 ps in func, hold -197 ps in shift at SS (sign-off) | top_route_4 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
 | Partition utilization | 52% | 50.6% after routing | partition_route_3 |
-| Channels between partitions | 12 um at most | 2.5 um | top_route_3 (floorplan) |
-| Spine height | 24.3 um derived minimum | 24.3 um | top_route_3 (floorplan) |
-| SLVT share | 35% of cells at most | 1.2% of the macro's cells (1,909 of 164,868) | checks_top_route_3 (final netlists of top_route_3) |
-| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | checks_top_route_3 (final netlists of top_route_3) |
-| Idle power | 15% of full load at most | 7.0% (5.45 of 78.1 mW at TT) | checks_top_route_3 (final netlists and parasitics of top_route_3) |
-| Quarter-load power | 38% of full load at most | 24.8% (19.4 of 78.1 mW at TT) | checks_top_route_3 (final netlists and parasitics of top_route_3) |
+| Channels between partitions | 12 um at most | 2.5 um | top_route_4 (floorplan of top_route_3) |
+| Spine height | 24.3 um derived minimum | 24.3 um | top_route_4 (floorplan of top_route_3) |
+| SLVT share | 35% of cells at most | 0.7% of the macro's cells (1,144 of 164,851) | top_route_4 (make check-targets on its final netlists) |
+| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | top_route_4 (make check-targets on its final netlists) |
+| Idle power | 15% of full load at most | 7.0% (5.43 of 77.6 mW at TT) | top_route_4 (make power-windows on its final netlists and parasitics) |
+| Quarter-load power | 38% of full load at most | 24.8% (19.3 of 77.6 mW at TT) | top_route_4 (make power-windows on its final netlists and parasitics) |
 | Static IR drop, partition | 0.4% at full load | 0.21% | partition_route_3 |
-| Static IR drop, top | 2.0% at full load | 2.68% on VDD, 2.36% on VSS, in the edge strips | top_route_3 |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | 3.6% (2.68% + 0.21%, times 1.25) | top_route_3, partition_route_3 |
+| Static IR drop, top | 2.0% at full load | 1.04% on VDD, 1.05% on VSS | top_route_4 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.52% on VDD, 1.57% on VSS (1.04% + 0.18%, 1.05% + 0.21%, times 1.25) | top_route_4, partition_route_3 |
 
 RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
 to `rtl/` names in its commit the report, review finding or failing test behind it.
