@@ -15,8 +15,14 @@ export KIT_DIR := $(KIT)
 export QT_QPA_PLATFORM := offscreen
 export SYNTH_FILES := $(shell $(TCLSH) flow/design_files.tcl $(LEVEL))
 
-SETTINGS := flow/settings/asap7.tcl flow/settings/$(LEVEL).tcl
-SESSION := flow/common.tcl $(SETTINGS)
+# settings by stage: each stage reads the kit's, the level's loader and the level's files up to
+# its own stage, so a change in a later stage's file leaves the earlier stages as they are
+STAGE_ORDER := level synth floorplan pdn place cts route finish views
+upto = $(if $(filter $(1),$(firstword $(2))),$(1),$(firstword $(2)) $(call upto,$(1),$(wordlist 2,$(words $(2)),$(2))))
+stage_settings = flow/settings/asap7.tcl flow/settings/$(1).tcl \
+  $(wildcard $(foreach part,$(call upto,$(2),$(STAGE_ORDER)),flow/settings/$(1)/$(part).tcl))
+SETTINGS := flow/settings/asap7.tcl flow/settings/$(LEVEL).tcl $(wildcard flow/settings/$(LEVEL)/*.tcl)
+session = flow/common.tcl $(call stage_settings,$(LEVEL),$(1))
 CONSTRAINTS := constraints/$(LEVEL).func.sdc
 
 .PHONY: all synth scan floorplan pdn place cts route finish gds views signoff signoff-partition check-floorplan ci-flow pins clean-level FORCE
@@ -36,22 +42,24 @@ finish gds: $(BUILD)/6_final.gds
 # content stamps
 # a stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
 # so a stage reruns when the content of its inputs changes, not when a file is touched
-define stamp
-$(BUILD)/$(1).hash: $(2) FORCE
+# stamp_at: the stamp file (without .hash) and the inputs it hashes
+define stamp_at
+$(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
+stamp = $(call stamp_at,$(BUILD)/$(1),$(2))
 
-$(eval $(call stamp,kit,$(SETTINGS)))
-$(eval $(call stamp,synth,$(SYNTH_FILES) flow/synth.tcl $(SETTINGS) $(BUILD)/kit.hash))
-$(eval $(call stamp,scan,$(BUILD)/1_synth.v flow/scan.tcl $(SESSION)))
-$(eval $(call stamp,floorplan,$(BUILD)/1_scan.odb flow/floorplan.tcl constraints/$(LEVEL).pins $(CONSTRAINTS) $(SESSION)))
-$(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(SESSION)))
-$(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINTS) $(SESSION)))
-$(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/clock_skew.tcl flow/scan_order.tcl $(CONSTRAINTS) $(SESSION)))
-$(eval $(call stamp,route,$(BUILD)/4_cts.odb flow/route.tcl $(CONSTRAINTS) $(SESSION)))
-$(eval $(call stamp,finish,$(BUILD)/5_route.odb flow/finish.tcl flow/clock_skew.tcl $(CONSTRAINTS) $(SESSION)))
+$(eval $(call stamp,kit,flow/settings/asap7.tcl))
+$(eval $(call stamp,synth,$(SYNTH_FILES) flow/synth.tcl $(call stage_settings,$(LEVEL),synth) $(BUILD)/kit.hash))
+$(eval $(call stamp,scan,$(BUILD)/1_synth.v flow/scan.tcl $(call session,synth)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_scan.odb flow/floorplan.tcl constraints/$(LEVEL).pins $(CONSTRAINTS) $(call session,floorplan)))
+$(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(call session,pdn)))
+$(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINTS) $(call session,place)))
+$(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/clock_skew.tcl flow/scan_order.tcl $(CONSTRAINTS) $(call session,cts)))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb flow/route.tcl $(CONSTRAINTS) $(call session,route)))
+$(eval $(call stamp,finish,$(BUILD)/5_route.odb flow/finish.tcl flow/clock_skew.tcl $(CONSTRAINTS) $(call session,finish)))
 
 # kit
 # run-time copies of the Liberty files, unpacked because abc reads only plain text

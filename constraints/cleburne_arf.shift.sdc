@@ -13,6 +13,12 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is high for the whole shift, so every flop takes its scan input and every gate is open
 set_case_analysis 1 [get_ports scan_en]
+# the tester holds both resets released and the APB bus idle for the whole shift (specification,
+# Clocks and modes): rst_n and presetn stay high, so the reset synchronizers' first stages
+# take a constant, and psel and penable stay low, so no APB transfer starts and the APB inputs'
+# paths end at registers whose loads are held off
+set_case_analysis 1 [get_ports {rst_n presetn}]
+set_case_analysis 0 [get_ports {psel penable}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]

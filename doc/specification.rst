@@ -545,10 +545,22 @@ all near the mean arrival at the ports to meet the skew window of sign-off: the 
 stage moves wide-spread clock buffers to the middle of their loads, and clocks a late
 port register from one level higher in the tree (``flow/top/cts.tcl``).
 
-In shift mode both clock muxes pass ``scan_clk``. The flow's shift session delays
-the APB mux's scan input until the APB registers' mean arrival matches the core
-registers', and repairs hold with ``scan_en`` held at the scan flops' SE pins, so that
-the clock gates pass the clock in OpenSTA as they do in sign-off.
+In shift mode both clock muxes pass ``scan_clk``. During the whole shift the tester
+holds ``rst_n`` and ``presetn`` high, so both resets stay released and the reset
+synchronizers shift like any other flop, and holds ``psel`` and ``penable`` low, so
+that no APB transfer starts. ``paddr``, ``pwrite`` and ``pwdata`` may take any value;
+their paths end at APB registers whose loads the idle bus holds off, and where a path
+remains it is timed like any other input in shift. The other inputs are driven as in
+the shift budget below. The shift constraints state the four held pins as case
+analysis on the ports.
+
+The flow's shift session delays the APB mux's scan input until the APB registers'
+mean arrival comes as near the core registers' as the worse of SS and FF allows,
+judging both corners after the delay buffers are legalized. The delay buffers slow
+more from FF to SS than the core tree does, so a few tens of ps remain at one corner
+or the other, and the session's hold repair takes them on the few paths between the
+APB and core registers. It repairs hold with ``scan_en`` held at the scan flops' SE
+pins, so that the clock gates pass the clock in OpenSTA as they do in sign-off.
 
 Scan uses five chains, stitched by placement after synthesis. The RTL ties each
 ``scan_out`` low and wires the chain order between the partitions.
@@ -650,7 +662,19 @@ repeaters to all eight partitions and gets half the period outside.
 
 The partition's functional SDC applies these values with the same reasons.
 Sign-off times the top with the partition as its timing view and does not check that
-the two levels add up. The project's flat timing run of the whole macro checks it.
+the two levels add up. The project's flat timing run of the whole macro checks it, with
+the port budgets counted from the top's own registers as in sign-off.
+
+The partition's timing view (``flow/top/abstract.tcl``) is written from the routed
+partition at each corner in a session of its own, with 20 ps of transition at its clock
+pin. Each input's setup and hold arcs are written from that session's own paths with
+the 5% derates, clock gate enables included, as tables over the input transition at
+5, 20, 40 and 80 ps, and each input pin carries 80 ps as its ``max_transition``, so
+that the top's repair and sign-off keep every partition input inside the tables. The
+kit's ``write_timing_model`` alone gives scalar arcs without the derates, which left
+the top's sign-off 11 to 20 ps more optimistic than flat timing on the tensor inputs,
+and blind to inputs that the top drove with over 100 ps of transition (run
+top_views_1).
 
 Floorplan
 ---------

@@ -64,7 +64,8 @@ proc stage_netlist {level} {
 }
 
 # partition utilization
-# the array is wire-bound, so the target is a ceiling; the floorplan check holds the placed floor
+# the core is sized so that the routed cells fill 52% of it, and the target holds within half a
+# point either way: less wastes outline, more crowds the array's wiring
 if {$stage eq "signoff"} {
   set source $signoff/arf_partition/report.json
   set report [signoff_report arf_partition]
@@ -79,7 +80,7 @@ if {$stage eq "signoff"} {
 if {$value ne ""} {
   set value [format %.1f $value]
 }
-judge "partition utilization" "at most 52%" $value % [expr {$value ne "" && $value <= 52.0}] $source
+judge "partition utilization" "52% +- 0.5" $value % [expr {$value ne "" && abs($value - 52.0) <= 0.5}] $source
 
 # channels and spine
 set source [expr {[info exists env(FLOORPLAN_REPORT)] ? $env(FLOORPLAN_REPORT) : "build/cleburne_arf/reports/floorplan.txt"}]

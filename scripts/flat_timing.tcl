@@ -90,6 +90,36 @@ if {[llength $parasitics]} {
   puts "$name: no parasitics, since sta cannot estimate them from a placement; wires count only their pin loads"
 }
 
+# port budgets
+# sign-off's top session counts the port delays from the mean clock arrival at the top's own
+# registers, since the partitions are macros there, and its helper leaves macros out of that mean.
+# Flat, the partitions' registers would join the mean and move the reference: by 7.9 ps at FF in
+# run top_route_4. So the helper that the constraints source is narrowed to the same registers here,
+# and both time the same budgets.
+rename source ::flat_source
+proc source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" && [llength [info commands ::clock_arrival::latencies]]} {
+    if {[llength [info commands ::clock_arrival::latencies_flat]]} {
+      rename ::clock_arrival::latencies_flat {}
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_flat
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::latencies_flat $skip] {
+        dict for {pin corners} $pins {
+          if {![string match u_partition*/* [sta::get_full_name $pin]]} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+    puts "$::name: the mean clock arrival of the port budgets is taken over the top's own registers"
+  }
+  return $result
+}
+
 # constraints
 # the final netlists carry the clock tree, so clocks are propagated as in sign-off
 set ::clock_tree_built [expr {$stage eq "signoff" || [string match {[5-9]_*} $stage]}]

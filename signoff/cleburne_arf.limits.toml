@@ -84,3 +84,8 @@ max = 2.0
 [[goal]]
 figure = "bench_tensor_accesses_per_cycle"
 min = 2.0
+
+# macro outline with the partitions at 52% utilization after routing
+[[goal]]
+figure = "die_area_um2"
+max = 68000

@@ -34,7 +34,7 @@ set_wire_rc -clock -layer $clock_layer
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -macro_clustering_size $macro_cluster_size -macro_clustering_max_diameter $macro_cluster_diameter \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -distance_between_buffers $clock_buffer_distance -balance_levels
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
@@ -142,8 +142,10 @@ estimate_parasitics -placement
 # port registers on the leaves furthest from it came 72 to 91 ps after the mean at SS, against 47
 # ps allowed. First every clock buffer that drives others over a wide spread moves to the middle
 # of them, where it stays if the port registers' worst offset falls; then each port register
-# still outside the target is clocked from one level higher in the tree if it is late, or through
-# a delay buffer if it is early, while that brings it nearer the mean.
+# still outside the target, if it is late, gets a stronger leaf buffer and then, if still late, is
+# clocked from one level higher in the tree, while the clock slew at the register clock pins there
+# stays under the limit; if it is early, it is clocked through a delay buffer; each step stays
+# only while it brings the register nearer the mean.
 proc port_clock_pins {} {
   set found {}
   foreach pin [register_clock_pins clk] {
@@ -174,6 +176,19 @@ proc worst_port_offset {} {
   set worst 0.0
   dict for {pin offset} [port_offsets] {
     set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+# the worst clock slew at the register clock pins on the net that clocks a register, at the worst
+# corner loaded: sign-off limits the slew at registers' clock pins, and the upper nets' own buffer
+# loads already see more
+proc clock_net_slew {pin} {
+  set worst 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input && name == CLK"] {
+    set slew [get_property $load slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
   }
   return $worst
 }
@@ -235,6 +250,7 @@ set port_lines [list [format "port registers %d, worst offset %.1f ps, %.1f ps a
 set settled {}
 set delayed 0
 set raised 0
+set upsized 0
 while {1} {
   set offsets [port_offsets]
   set pin ""
@@ -258,6 +274,33 @@ while {1} {
     if {![string match clkbuf_* [$driver getName]]} {
       continue
     }
+    # a stronger leaf buffer first, which brings its whole leaf earlier, while no port register
+    # goes further from the mean than the worst one is now
+    set before_worst [worst_port_offset]
+    set leaf_master [$driver getMaster]
+    foreach cell $port_leaf_cells {
+      set master [[ord::get_db] findMaster $cell]
+      if {$master eq "NULL" || [$master getWidth] <= [[$driver getMaster] getWidth]} {
+        continue
+      }
+      set previous [$driver getMaster]
+      $driver swapMaster $master
+      estimate_parasitics -placement
+      set trial [dict get [port_offsets] $pin]
+      if {abs($trial) < abs($offset) && [worst_port_offset] <= $before_worst} {
+        lappend port_lines [format "%s %+.1f to %+.1f ps, leaf buffer %s now %s" $name $offset $trial \
+          [$driver getName] $cell]
+        incr upsized
+        set offset $trial
+      } else {
+        $driver swapMaster $previous
+        estimate_parasitics -placement
+        break
+      }
+    }
+    if {abs($offset) <= $port_skew_target} {
+      continue
+    }
     set upper ""
     foreach input [$driver getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
@@ -276,9 +319,14 @@ while {1} {
     # register moved from +44 to +3 ps kept 7 ps here, from placement, and missed by 31 ps at
     # global route behind a hold delay cell
     set slack_after [data_setup_slack $pin]
-    if {abs($trial) < abs($offset) && $slack_after >= min($slack_before, $port_move_setup_floor)} {
+    # each register hung on the upper net loads it further: in run top_route_4, 17 registers moved
+    # onto one level-1 net gave them 163 ps of clock slew at TT, against sign-off's 60
+    set slew_after [clock_net_slew $pin]
+    if {abs($trial) < abs($offset) && $slack_after >= min($slack_before, $port_move_setup_floor)
+        && $slew_after <= $port_move_slew_limit} {
       incr raised
-      lappend port_lines [format "%s %+.1f to %+.1f ps, clocked from %s" $name $offset $trial [$upper getName]]
+      lappend port_lines [format "%s %+.1f to %+.1f ps, clocked from %s (clock slew %.1f ps)" \
+        $name $offset $trial [$upper getName] $slew_after]
     } else {
       $iterm disconnect
       $iterm connect $net
@@ -301,8 +349,8 @@ while {1} {
     }
   }
 }
-lappend port_lines [format "worst port offset %.1f ps: %d registers clocked one level higher, %d delayed" \
-  [worst_port_offset] $raised $delayed]
+lappend port_lines [format "worst port offset %.1f ps: %d leaf buffers upsized, %d registers clocked one level higher, %d delayed" \
+  [worst_port_offset] $upsized $raised $delayed]
 set handle [open $out/reports/cts_port_registers.txt w]
 puts $handle [join $port_lines \n]
 close $handle

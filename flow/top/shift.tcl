@@ -55,24 +55,40 @@ insert_buffer -buffer_cell $scan_clock_repeater -load_pins $core_pin -location $
   -buffer_name scan_clock_repeater -net_name scan_clock_repeater_net
 estimate_parasitics -placement
 
-# how much later scan_clk reaches the core registers than the APB registers, on average over
-# the repair corners
+# how much later scan_clk reaches the core registers than the APB registers, at each repair corner
 set core_means {}
 foreach corner $repair_corners {
   dict set core_means $corner [mean_arrival $core_pins $corner]
 }
-proc scan_clock_offset {} {
-  set total 0.0
+proc scan_clock_offsets {} {
+  set offsets {}
   foreach corner $::repair_corners {
-    set total [expr {$total + [dict get $::core_means $corner] - [mean_arrival $::apb_pins $corner]}]
+    dict set offsets $corner [expr {[dict get $::core_means $corner] - [mean_arrival $::apb_pins $corner]}]
   }
-  return [expr {$total / [llength $::repair_corners]}]
+  return $offsets
+}
+proc worst_scan_clock_offset {offsets} {
+  set worst 0.0
+  dict for {corner offset} $offsets {
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+proc offsets_text {offsets} {
+  set words {}
+  dict for {corner offset} $offsets {
+    lappend words [format "%s %+.1f" $corner $offset]
+  }
+  return [join $words ", "]
 }
 
 # scan clock balance
-# delay buffers on the APB clock mux's scan input, which pclk does not pass, one at a time until
-# the APB registers' mean arrival lies within the tolerance of the core registers'. A buffer that
-# leaves the two further apart than before comes out again.
+# delay buffers on the APB clock mux's scan input, which pclk does not pass. Buffers inserted at one
+# spot read too fast until legalization spreads them and gives them wire: in run top_route_4, 25 of
+# them balanced the two trees on average over SS and FF by that estimate, and sign-off then read the
+# APB registers 206 ps after the core's at SS. So the estimate only sets the first count; after
+# legalization the chain is trimmed one buffer at a time, each trial legalized, while the worse of
+# the two corners comes nearer the core registers' mean.
 set mux_pin [get_pins $apb_scan_clock_pin]
 if {[llength $mux_pin] != 1} {
   error "$apb_scan_clock_pin not found"
@@ -81,33 +97,90 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set box [[sta::sta_to_db_inst [$mux_pin instance]] getBBox]
 set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-set start [scan_clock_offset]
-set offset $start
-set added 0
-while {$offset > $scan_clock_tolerance} {
-  if {$added >= $scan_clock_max_buffers} {
+set chain {}
+set serial 0
+proc add_scan_clock_delay {} {
+  set name scan_clock_delay_$::serial
+  insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $::mux_pin -location $::location \
+    -buffer_name $name -net_name ${name}_net
+  incr ::serial
+  lappend ::chain $name
+  return $name
+}
+proc remove_scan_clock_delay {} {
+  set name [lindex $::chain end]
+  set ::chain [lrange $::chain 0 end-1]
+  remove_buffers [list $name]
+  return $name
+}
+proc min_offset {offsets} {
+  return [tcl::mathfunc::min {*}[dict values $offsets]]
+}
+proc max_offset {offsets} {
+  return [tcl::mathfunc::max {*}[dict values $offsets]]
+}
+
+set start [scan_clock_offsets]
+set offsets $start
+while {[min_offset $offsets] > $scan_clock_tolerance} {
+  if {[llength $chain] >= $scan_clock_max_buffers} {
     error "scan clock balance needs more than $scan_clock_max_buffers delay buffers"
   }
-  set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $mux_pin -location $location \
-    -buffer_name scan_clock_delay_$added -net_name scan_clock_delay_${added}_net]
+  add_scan_clock_delay
   estimate_parasitics -placement
-  set previous $offset
-  set offset [scan_clock_offset]
-  if {$offset >= $previous} {
-    error "scan clock delay buffers do not delay the APB registers ($previous ps to $offset ps)"
+  set previous $offsets
+  set offsets [scan_clock_offsets]
+  if {[max_offset $offsets] >= [max_offset $previous]} {
+    error "scan clock delay buffers do not delay the APB registers ([offsets_text $previous] to [offsets_text $offsets])"
   }
-  if {abs($offset) > abs($previous)} {
-    remove_buffers [list $buffer]
+  if {[worst_scan_clock_offset $offsets] > [worst_scan_clock_offset $previous]} {
+    remove_scan_clock_delay
     estimate_parasitics -placement
-    set offset [scan_clock_offset]
+    set offsets [scan_clock_offsets]
     break
   }
-  incr added
 }
-set lines [list [format "scan_clk core_minus_apb_ps %.1f to %.1f, %d delay buffers at %s (%d APB, %d core registers)" \
-  $start $offset $added $apb_scan_clock_pin [llength $apb_pins] [llength $core_pins]]]
+set estimated $offsets
+set estimated_count [llength $chain]
 detailed_placement
 estimate_parasitics -placement
+set offsets [scan_clock_offsets]
+set legalized $offsets
+# one trial change of the chain, legalized: kept if the worse corner comes nearer the mean, else undone
+proc trim_trial {change undo} {
+  $change
+  detailed_placement
+  estimate_parasitics -placement
+  set trial [scan_clock_offsets]
+  if {[worst_scan_clock_offset $trial] < [worst_scan_clock_offset $::offsets]} {
+    set ::offsets $trial
+    return 1
+  }
+  $undo
+  return 0
+}
+set trims 0
+while {[worst_scan_clock_offset $offsets] > $scan_clock_tolerance && $trims < $scan_clock_max_buffers} {
+  incr trims
+  # late at every corner: one buffer out; early at every corner: one buffer in
+  if {[max_offset $offsets] < 0 && [llength $chain] && [trim_trial remove_scan_clock_delay add_scan_clock_delay]} {
+    continue
+  }
+  if {[min_offset $offsets] > 0 && [trim_trial add_scan_clock_delay remove_scan_clock_delay]} {
+    continue
+  }
+  # early at one corner and late at the other, or no trial that helps: the chain stays as it is
+  detailed_placement
+  estimate_parasitics -placement
+  set offsets [scan_clock_offsets]
+  break
+}
+set lines [list [format "scan_clk core_minus_apb_ps %s before, %s with %d delay buffers by estimate, %s legalized, %s after %d trims with %d delay buffers at %s (%d APB, %d core registers)" \
+  [offsets_text $start] [offsets_text $estimated] $estimated_count [offsets_text $legalized] [offsets_text $offsets] $trims \
+  [llength $chain] $apb_scan_clock_pin [llength $apb_pins] [llength $core_pins]]]
+if {[worst_scan_clock_offset $offsets] > $scan_clock_limit} {
+  error "scan clock balance: [offsets_text $offsets] after the trims, beyond $scan_clock_limit ps"
+}
 
 # hold
 # the scan stitches and ports in shift mode, with the kit's delay cells only. With scan_en held at

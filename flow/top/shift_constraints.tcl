@@ -17,6 +17,16 @@ if {[llength $found] != 1} {
 }
 set held "set_case_analysis 1 \[get_pins -of_objects \[get_cells -filter {ref_name =~ $scan_flop_pattern} *\] -filter {name == SE}\]"
 set sdc_lines [lreplace $sdc_lines $found $found $held]
+# the APB hold gate's enable takes psel. With the gates' test enable free in this session, psel held
+# low stops that gate's clock in OpenSTA, and the registers behind it would go untimed, where sign-off
+# clocks them through the test enable. So this session leaves psel and penable free and times
+# their paths as well, which sign-off does not.
+set apb_case "set_case_analysis 0 \[get_ports {psel penable}\]"
+set found [lsearch -all -exact $sdc_lines $apb_case]
+if {[llength $found] != 1} {
+  error "$sdc_shift: [llength $found] lines hold psel and penable, not one"
+}
+set sdc_lines [lreplace $sdc_lines $found $found]
 set session_sdc $out/reports/shift_session.sdc
 set handle [open $session_sdc w]
 puts $handle [join $sdc_lines \n]

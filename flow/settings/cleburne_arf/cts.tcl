@@ -1,0 +1,57 @@
+# timing corners
+# setup is repaired at the slow corner and hold at the fast one, in one session
+set repair_corners {ss ff}
+set setup_margin 10
+set hold_margin 3
+# every tensor and VRF input has a minimum input delay of zero against the registers' mean arrival,
+# and with 5% derates on about 300 ps of latency each bit needs its own delay cell
+set hold_delay_cells {*/HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
+
+# clock tree
+set clock_layers M4-M7
+# the register tree runs along the spine. Its two level-1 nets spanned 110 and 150 um with up to 14
+# leaves each, with 50 to 152 ps of transition at the leaves at SS and 102 ps of skew between
+# registers; with buffers at most 50 um apart and its levels balanced the skew was 81 ps and the
+# worst port register 48 ps from the mean, against 64 (scratch trials on run top_route_4's placement)
+set clock_buffer_distance 50
+# the tree builder takes the partition pins and the clock gates as macro sinks. Clusters of two
+# within the spine's height pair each north partition pin with the south one across from it.
+set macro_cluster_size 2
+set macro_cluster_diameter 30
+# each partition pin is moved to within this of its target, one delay buffer at a time
+set clock_trim_tolerance 5
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+# the partitions' registers are clocked this much after the top's mean: their tensor inputs had
+# 9.1 ps less setup slack than their outputs' 58 ps at SS where a pin came early (run top_route_3)
+set partition_clock_lead 10
+# a clock buffer whose driven buffers spread wider than this moves to their middle if that brings
+# the port registers nearer the mean; port registers further than the target from the mean are
+# moved in the tree (sign-off allows 47 ps at every corner)
+set clock_spread_limit 40
+set port_skew_target 45
+# a port register is clocked earlier only while its data inputs keep this much setup slack, as
+# placement estimates it, before hold repair: in run top_route_4 a register moved from +44 to +3 ps
+# missed setup by 31 ps at global route behind a hold delay cell
+set port_move_setup_floor 60
+# and only while the clock slew on the net it joins stays under this, at the worst corner loaded
+# (SS), which keeps sign-off's limit of 60 ps at TT with the SS to TT ratio as margin
+set port_move_slew_limit 60
+# a late port register's leaf buffer is first tried at these sizes, each larger than the last
+set port_leaf_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# in shift mode the APB registers take scan_clk through delay buffers on this mux input, until
+# their mean arrival is within the tolerance of the core registers'
+set apb_scan_clock_pin u_apb_clock_mux.u_mux/B1
+set core_scan_clock_pin u_core_clock_mux.u_mux/B1
+set scan_clock_repeater BUFx4f_ASAP7_75t_L
+# the shift session holds scan_en at these flops' SE pins rather than at the port
+set scan_flop_pattern SDFH*
+set scan_clock_tolerance 10
+# and the session stops if the worse corner is left further than this from the core's mean. The
+# delay buffers slow 1.8 times from FF to SS and the core tree's lead over the APB tree 1.48 times,
+# so a chain that balances one corner leaves the other apart: in a scratch trial on run
+# top_route_4's tree, 23 buffers left the APB registers 33 ps late at SS and 30 ps early at FF,
+# which the hold repair then takes on the few paths between the two
+set scan_clock_limit 60
+set scan_clock_max_buffers 60

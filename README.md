@@ -53,7 +53,7 @@ result and is not committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks of both levels, the partition through placement with its floorplan check, and the early sign-off runs |
+| `make ci` | the test command: sign-off function checks of both levels (lock, design, bench, mutants and coverage), the partition through placement with its floorplan check, and the early sign-off runs |
 | `make sim` | the twelve testbench runs on the RTL |
 | `make place`, `make finish` | the partition through placement, and on to its routed database and GDS |
 | `make signoff-partition`, `make signoff-top` | the whole sign-off run of each level |
