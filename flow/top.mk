@@ -17,7 +17,7 @@ ABSTRACT_INPUTS := $(PARTITION_BUILD)/$(ABSTRACT_SOURCE).odb $(wildcard $(PARTIT
   flow/top/abstract.tcl constraints/arf_partition.func.sdc flow/common.tcl $(call stage_settings,arf_partition,views)
 
 TOP_TARGETS := top-abstract top-floorplan top-pdn top-place top-tree top-cts top-grt top-route top-eco top-finish top-gds top-views \
-  top-bumps top-power-sources check-floorplan-top signoff-top
+  top-bumps top-power-sources check-floorplan-top signoff-top handoff
 .PHONY: $(TOP_TARGETS)
 
 ifneq ($(LEVEL),$(TOP_LEVEL))
@@ -146,7 +146,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.hash
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW_ENV := $(TOP_ENV) ABSTRACT_SOURCE=6_final ABSTRACT_CLOCK=propagated
 
-top-views: $(TOP_VIEWS)/$(TOP_LEVEL).lef $(foreach corner,ss ff,$(TOP_VIEWS)/$(TOP_LEVEL)_$(corner).lib)
+top-views: $(TOP_VIEWS)/$(TOP_LEVEL).lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/$(TOP_LEVEL)_$(corner).lib)
 
 $(TOP_VIEWS)/$(TOP_LEVEL).lef: $(TOP_BUILD)/6_final.odb flow/top/abstract.tcl
 	$(TOP_VIEW_ENV) VIEW=lef $(OPENROAD) flow/top/abstract.tcl > $(TOP_LOGS)/abstract_lef.log 2>&1 \
@@ -166,6 +166,13 @@ signoff-top:
 	$(MAKE) top-bumps
 	$(MAKE) top-power-sources
 	signoff run signoff/$(TOP_LEVEL).toml --out build/signoff/$(TOP_LEVEL)
+
+# hand-off
+# the views of both levels from the final databases and the sign-off runs of this build, gathered
+# with their manifest in build/handoff (HANDOFF_RUN names the run)
+handoff:
+	$(MAKE) top-abstract top-views top-gds ABSTRACT_SOURCE=6_final ABSTRACT_CLOCK=propagated
+	scripts/handoff.sh
 
 # bump positions
 # the generated list is committed, so that the sign-off configuration can take it as its sources

@@ -63,16 +63,35 @@ for test in workload idle quarter; do
   echo "$CHECK: $test window ${window} from $from to $to ns"
 done
 
-# power of each window, three sessions at a time
-for window in full idle quarter; do
-  CHECK_WINDOW=$window CHECK_VCD=$OUT/$window.vcd CHECK_NETLISTS="$top $partition" CHECK_PARASITICS="$parasitics" \
-    CHECK_OUT=$OUT sta -no_init -no_splash -exit scripts/power_windows.tcl > "$OUT/$window.sta.log" 2>&1 &
+# power of each window, three sessions at a time: at TT, which the limits judge, and at SS and FF
+# beside it, each with the parasitics that sign-off extracted at that corner
+for corner in ${POWER_CORNERS:-tt ss ff}; do
+  corner_parasitics=$parasitics
+  if [[ $STAGE == signoff ]]; then
+    upper=${corner^^}
+    corner_parasitics="build/signoff/cleburne_arf/parasitics/$upper.spef build/signoff/arf_partition/parasitics/$upper.spef"
+    need_files $corner_parasitics
+  fi
+  for window in full idle quarter; do
+    CHECK_WINDOW=$window CHECK_CORNER=$corner CHECK_VCD=$OUT/$window.vcd CHECK_NETLISTS="$top $partition" \
+      CHECK_PARASITICS="$corner_parasitics" CHECK_OUT=$OUT \
+      sta -no_init -no_splash -exit scripts/power_windows.tcl > "$OUT/$window.$corner.sta.log" 2>&1 &
+  done
+  wait
 done
-wait
+rm -f "$OUT/groups.txt.new"
+for corner in ${POWER_CORNERS:-tt ss ff}; do
+  for window in full idle quarter; do
+    grep -q "^power_windows $window $corner groups_mw" "$OUT/$window.$corner.sta.log" \
+      || { tail -5 "$OUT/$window.$corner.sta.log"; fail "no power by group for the $window window at $corner"; }
+    grep "^power_windows $window $corner \(total_mw\|group\)" "$OUT/$window.$corner.sta.log" >> "$OUT/groups.txt.new"
+  done
+done
+mv "$OUT/groups.txt.new" "$OUT/groups.txt"
 declare -A power
 for window in full idle quarter; do
-  line=$(grep "^power_windows $window total_mw" "$OUT/$window.sta.log" || true)
-  [[ $line =~ total_mw\ ([0-9.eE+-]+)\ annotated_pct\ ([0-9.]+) ]] || { tail -5 "$OUT/$window.sta.log"; fail "no power for the $window window, see $OUT/$window.sta.log"; }
+  line=$(grep "^power_windows $window tt total_mw" "$OUT/$window.tt.sta.log" || true)
+  [[ $line =~ total_mw\ ([0-9.eE+-]+)\ annotated_pct\ ([0-9.]+) ]] || { tail -5 "$OUT/$window.tt.sta.log"; fail "no power for the $window window, see $OUT/$window.tt.sta.log"; }
   power[$window]=${BASH_REMATCH[1]}
   echo "$CHECK: $window ${BASH_REMATCH[1]} mW, ${BASH_REMATCH[2]}% of pins annotated from the dump"
   awk -v pct="${BASH_REMATCH[2]}" 'BEGIN { exit !(pct >= 95.0) }' || fail "the $window dump annotates ${BASH_REMATCH[2]}% of the pins, under 95%"
@@ -91,7 +110,7 @@ summary=$OUT/power.txt
 idle_pct=$(awk -v a="${power[idle]}" -v b="${power[full]}" 'BEGIN { printf "%.1f", 100 * a / b }')
 quarter_pct=$(awk -v a="${power[quarter]}" -v b="${power[full]}" 'BEGIN { printf "%.1f", 100 * a / b }')
 echo "$CHECK: full ${power[full]} mW, idle ${power[idle]} mW ($idle_pct% of full, limit 15%), quarter ${power[quarter]} mW ($quarter_pct% of full, limit 38%)"
-echo "$CHECK ran on $top and $partition at TT with ${parasitics:-no parasitics (wires count only their pin loads)}"
+echo "$CHECK ran on $top and $partition at TT with ${parasitics:-no parasitics (wires count only their pin loads)}, and at ${POWER_CORNERS:-tt ss ff} for the table by level and group in $OUT/groups.txt"
 echo "$CHECK took activity from a zero-delay Verilator run of the bench, so glitches are not counted"
 if [[ $STAGE != signoff && $STAGE != [5-9]_* ]]; then
   echo "$CHECK: before clock tree synthesis the clock nets are unbuffered, and sta caps a pin's toggle rate at about one per slew, so clock power is understated"
