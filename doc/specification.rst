@@ -689,10 +689,13 @@ and the APB slave, next to the VRF, APB, clock, reset and test pins. A strip abo
 buffers. Channels between neighbouring partitions of a row, and between a partition
 and the strip, are at most 12 um wide.
 
-Each partition core is sized from its synthesized cell area. Cell area grows by about
-a fifth from the scan netlist to the routed block (tree, repair and hold buffers), and
-the target utilization is 52% because the array is wire-bound. The core area is
-therefore the synthesized area x 1.2 / 0.52, drawn nearly square. The top region has no
+Each partition core is sized from its scan netlist's cell area. Cell area grew 1.172
+times from the scan netlist to the routed block in run partition_route_3 (tree, repair
+and hold buffers), and the target utilization is 52% after routing, within half a
+point, because the array is wire-bound. The core area is therefore the scan netlist's
+area x 1.172 / 0.52, drawn nearly square; run partition_route_4 read 51.8% after
+routing. The top's floorplan, pins and bump sources take the partition's size from its
+abstract. The top region has no
 utilization target, as its wiring and pins set its size.
 
 The spine is the logic region of the top, not a channel, and its height is set by the
@@ -707,7 +710,7 @@ tracks. The spine is therefore at least 450 / (0.7 x 26), about 25 um, high. Sid
 and scan wires are kept few (scan through neighbouring partitions, encoded valids) so
 that it stays near that.
 
-.. list-table:: Outline at ``ROWS = 12`` (runs partition_place_1 and top_place_1)
+.. list-table:: Outline at ``ROWS = 12`` (runs partition_route_4 and top_route_5)
    :header-rows: 1
 
    * - Item
@@ -720,21 +723,21 @@ that it stays near that.
      - synthesized, scan flops swapped in
      - 2,622.7 um2
    * - partition core
-     - area x 1.2 / 0.52, square
-     - 77.8 x 78.0 um (die 80.0 x 80.2 um)
+     - area x 1.172 / 0.52, square
+     - 76.9 x 77.0 um (die 79.1 x 79.1 um), 51.8% after routing
    * - spine
-     - 452 nets traced through its west end / (0.70 x 25.82 tracks per um)
-     - 25.1 um (minimum 25.0 um)
+     - 439 nets traced through its west end / (0.70 x 25.82 tracks per um)
+     - 24.3 um (minimum 24.29 um)
    * - west region
      - top cell area x 1.2 / 0.50 over the macro height
-     - 32.9 um
+     - 33.9 um
    * - channels and edge strips
      - halos and port buffer rows
-     - 2.5 um and 2.2 um
+     - 2.16 um and 2.16 um
    * - macro
      - height 2 x (partition + strip) + spine, width west region + four partitions +
        channels
-     - 362.9 x 191.4 um
+     - 358.8 x 188.5 um (67,615 um2, against at most 68,000 um2)
 
 Pins
 ^^^^
