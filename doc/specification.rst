@@ -936,8 +936,16 @@ is all the testbench may observe.
        values agree
 
 Each reason was checked with a cycle-by-cycle equivalence run of the gated logic outside
-the repository, at reduced width for the second. A partition-level bench that could
-see ``col_rd_data`` directly is not part of the sign-off configuration. Two further
+the repository, at reduced width for the second. The project's partition-level bench
+(``tb/arf_partition_tb.sv``, ``make partition-bench``, in CI) sees the third at the
+partition's own pins: with another tile owned, so that the partition's clock runs, a
+row written again after a collector read must leave ``col_rd_data`` as it was until the
+next read. It fails on a copy of the RTL with the result gate held open
+(``tests/cases/partition_result_gate_open.patch``, in ``make check-cases``). The
+sign-off configuration does not run it, since its bench may observe only the macro's
+ports. The first two drop a term of an enable whose registers another term already opens
+whenever their values are later used, as the table says, so no bench sees them at any
+pin; they remain listed misses. Two further
 mutants of the partition (a gate enable stuck open) are proved equivalent by the check
 in some runs and listed as survivors in others, with the same bench and RTL.
 

@@ -5,9 +5,13 @@
 CHECK_STAGE ?= signoff
 CHECK_CASES := build/checks/cases
 
-.PHONY: checks four-state-sim scan-shift-sim flat-timing power-windows check-targets check-cases
+.PHONY: checks four-state-sim scan-shift-sim flat-timing power-windows check-targets check-cases partition-bench
 
-checks: four-state-sim scan-shift-sim flat-timing power-windows check-targets
+checks: partition-bench four-state-sim scan-shift-sim flat-timing power-windows check-targets
+
+# the partition's collector result at its own pins, which the macro's ports do not show
+partition-bench:
+	scripts/partition_bench.sh
 
 four-state-sim:
 	STAGE=rtl scripts/four_state_sim.sh
@@ -41,6 +45,11 @@ check-cases:
 	STAGE=rtl RTL_DIR=$(CHECK_CASES)/four_state/rtl CHECK_FOLDER=$(CHECK_CASES)/four_state/run \
 	  scripts/four_state_sim.sh > $(CHECK_CASES)/four_state.log 2>&1 || true
 	$(call expect_failure,four_state,"FOUR_STATE FAIL vrf_cmd_ready is x")
+	mkdir -p $(CHECK_CASES)/partition_bench && cp -r rtl $(CHECK_CASES)/partition_bench/
+	patch -s -d $(CHECK_CASES)/partition_bench -p1 < tests/cases/partition_result_gate_open.patch
+	RTL_DIR=$(CHECK_CASES)/partition_bench/rtl CHECK_FOLDER=$(CHECK_CASES)/partition_bench/run \
+	  scripts/partition_bench.sh > $(CHECK_CASES)/partition_bench.log 2>&1 || true
+	$(call expect_failure,partition_bench,"PARTITION_BENCH FAIL while no read is requested")
 	tclsh tests/cases/break_scan_chain.tcl $$(scripts/stage_netlist.sh arf_partition $(CHECK_STAGE)) $(CHECK_CASES)/arf_partition.broken.v
 	NETLIST_OVERRIDE=$(CHECK_CASES)/arf_partition.broken.v STAGE=$(CHECK_STAGE) CHECK_FOLDER=$(CHECK_CASES)/scan \
 	  scripts/scan_shift_sim.sh > $(CHECK_CASES)/scan.log 2>&1 || true

@@ -24,6 +24,7 @@ verdict() {
 }
 
 function_lane() {
+  step partition_bench make partition-bench
   for level in cleburne_arf arf_partition; do
     step "function_$level" bash -c "signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/$level.function > $out/function_$level.out 2>&1; status=\$?; cat $out/function_$level.out; grep -q '^SIGNOFF PARTIAL' $out/function_$level.out && [ \$status -eq 0 ]"
   done
