@@ -6,8 +6,8 @@ compute unit, a hard macro in ASAP7 at 1.06 GHz. It is placed once per compute u
 between the vector register file (VRF) on its west side and eight tensor cores, four
 along its north edge and four along its south edge. Tensor core *N* connects to the
 ``tcN_*`` ports, which lie on the edge next to hardened partition ``u_partitionN``. The
-outline is about twice as wide as it is tall, planned at about 350 x 175 um until the
-first floorplan run. The LEF gives the real outline.
+outline is about twice as wide as it is tall: 358.8 x 188.5 um in run top_route_5. The
+LEF gives the outline of each build.
 
 The ports and their cycle timing are specified in *Cleburne-ARF interface*, and the
 design in *Cleburne-ARF specification*. Measured figures of the views and the state of
@@ -16,43 +16,43 @@ sign-off are kept in the README and in ``runs/`` with the runs that produced the
 Hand-off views
 --------------
 
+``make handoff`` gathers the views of one build into ``build/handoff``, after building the
+macro's abstract and its timing views at SS, TT and FF from the final database, and
+writes ``build/handoff/MANIFEST.txt``: each file with its size and checksum, the run and
+commit that built it, and what each timing view leaves out. It needs a build in which
+both levels have been routed and signed off (``make signoff``), and it stops on any
+missing view. Nothing in it is committed.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-     - Built by
-   * - GDS
-     - the macro with its partitions merged
-     - ``make views LEVEL=cleburne_arf``
-   * - LEF
-     - outline, signal pins, supply pins on M9, obstructions on M1 to M7
-     - ``make views LEVEL=cleburne_arf``
-   * - Liberty
-     - timing model of the macro at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C)
-     - ``make views LEVEL=cleburne_arf``
-   * - netlist
-     - final Verilog of each level
-     - ``make views``, with ``LEVEL`` set to each level
-   * - SPEF
-     - parasitics of each level at the maximum and minimum RC corners
-     - ``make views``, with ``LEVEL`` set to each level
-   * - SDC
-     - ``constraints/cleburne_arf.func.sdc`` and ``constraints/cleburne_arf.shift.sdc``
-     - committed
-   * - partition abstracts
-     - LEF and Liberty (SS and FF) of ``arf_partition``
-     - ``make views LEVEL=arf_partition``
-   * - pin order file
-     - ``constraints/arf_partition.pins``, the tensor pin order along the outer edge
-       of a partition, committed with its generator ``flow/pin_order.tcl``
-     - ``make pins``
-   * - power and IR reports
-     - full load, quarter load and idle, with the static drop of each rail
-     - ``make signoff``
+   * - ``macro/cleburne_arf.gds``
+     - the macro with the partition's GDS merged in
+   * - ``macro/cleburne_arf.lef``
+     - outline, signal pins, supply pins on M9, one obstruction over the whole outline on
+       each layer that the macro uses
+   * - ``macro/cleburne_arf_{ss,tt,ff}.lib``
+     - timing model of the functional mode, written without driving cells
+   * - ``netlist/cleburne_arf.v``
+     - the sign-off netlists: ``arf_partition`` as a module and ``cleburne_arf``, which
+       instantiates it eight times
+   * - ``spef/{cleburne_arf,arf_partition}.{SS,TT,FF}.spef``
+     - sign-off's extraction of each level at each corner; the partition's applies to each
+       of its eight instances
+   * - ``sdc/cleburne_arf.{func,shift}.sdc``
+     - the constraints of each mode, with the port budgets resolved to their reference
+       registers on the final layout at TT
+   * - ``partition/arf_partition.{gds,lef}``, ``partition/arf_partition_{ss,tt,ff}.lib``
+     - the partition's abstracts
+   * - ``pins/{cleburne_arf,arf_partition}.pins``
+     - every pin of each level by edge, west to east or south to north, read from the
+       final database
 
-``make signoff`` rebuilds both levels from a clean checkout before it writes its
-reports, and takes hours.
+The power and IR reports of the three workloads are built by ``make power-windows``
+(power by level and group at TT, SS and FF) and by sign-off's power and IR checks; the
+figures are in the specification's power plan, each with its run.
 
 Pins
 ----
@@ -78,8 +78,9 @@ and bit *b* of ``tcN_wr_data`` lies beside bit *b* of ``tcN_rd_data``. The read 
 and the acquire pins sit at the west end of the edge, and the write select and the
 release pins at the east end. The south partitions are
 the north block mirrored about the x axis, so the order runs west to east in both
-rows. The tensor cores must present their data in this order. The pin order file
-gives the exact sequence, and the LEF gives the layer and position of each pin.
+rows. The tensor cores must present their data in this order. ``pins/cleburne_arf.pins``
+gives the exact sequence along each edge, and the LEF gives the layer and shape of each
+pin.
 
 Supplies
 --------
@@ -167,7 +168,82 @@ clock must reach the registers of the tensor cores and the VRF at that arrival.
 
 Each input is timed as driven by ``BUFx4_ASAP7_75t_R`` and each output as loaded with
 5 fF. A weaker driver or a larger load must be timed again with the Liberty model
-before it is used.
+before it is used. Sign-off holds every port register within 5% of the period
+(47.2 ps) of that mean at SS, TT and FF; the figures of each build are in its run
+record.
+
+Scan and test
+-------------
+
+Scan shift uses ``scan_clk`` (10 ns), ``test_mode`` and ``scan_en`` high, and five chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Path
+     - Flops
+   * - 0 to 3
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``u_partition<k>``, then ``u_partition<k+4>``
+     - 7,774 (3,887 in each partition)
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - the top logic
+     - 6,339
+
+The scan flops have an inverted output only, so a chain may invert its data; the
+project's scan shift simulation (``make scan-shift-sim``) shifts a pattern through
+every chain of the final netlists and gives the inversion of each. For the whole of a
+shift the tester holds ``rst_n`` and ``presetn`` high and ``psel`` and ``penable`` low;
+the shift constraints state these as case analysis on the ports. Every other input has
+50% of ``scan_clk`` outside the macro, counted from the mean arrival of ``scan_clk`` at
+the port registers. The macro has no capture mode that sign-off times.
+
+Clock gating
+------------
+
+Every gate is an ``ICGx4_ASAP7_75t_SL`` with its test enable on ``scan_en``, so all gates
+pass the clock during shift. Inside each partition a gate opens the partition's clock
+while a tile is owned, a collector request is in flight or a tensor select is
+registered, and further gates under it load each half-row and the result registers only
+when they change. Over 95% of the macro's flops are behind a gate (the target script
+counts them on the final netlists). Gating changes no port's cycle timing.
+
+Supplies, bumps and IR drop
+---------------------------
+
+The bump array that sign-off's IR check uses is generated from the macro's own grid by
+``flow/top/bumps.tcl`` (``flow/top/bumps.toml``): 7 x 4 bumps at a 50 um pitch, ``VDD``
+and ``VSS`` alternating, 16 um pads, each centred over two straps of each supply on M9.
+The chip's bumps must land at those places, or the macro's drop must be checked again
+with the chip's. The specification sets the macro's share of the static drop at 2.0%
+of the supply at full load and the partition's at 0.4%, and the combined drop at 1.25
+times full-load power at 3% per rail; each build's figures are in its run record and
+the README.
+
+Using the abstracts
+-------------------
+
+The macro's Liberty models the functional mode only. Each input's setup and hold arcs
+are tables over its input transition (5, 20, 40 and 80 ps), written from the macro's
+own derated paths; each input pin carries 80 ps as its ``max_transition``, and the
+integrator's repair must keep the pins inside it. Output arcs are tables over the load
+and take the parent's derates as any cell does. No arc covers scan shift, the crossings
+between ``clk`` and ``pclk``, or the reset inputs, which the constraints bound by a
+maximum delay; time those with the SDC of each mode on the netlist and SPEF. The LEF
+obstructs the whole outline on every layer that the macro uses. The partition's views
+follow the same rules; chip integration does not need them unless it times the macro
+flat (``scripts/flat_timing.sh`` shows how: each partition instance takes the
+partition's SPEF by ``read_spef -path``).
+
+Open items
+----------
+
+Every item that is not met stands in ``signoff/pending`` with its figure and cause, and
+the README's status says whether the macro is signed off. The items open at the time
+of writing are listed in the README.
 
 Routing
 -------

@@ -100,6 +100,15 @@ the record's description.
      - 0
      - 0
      - 3,073 um2 (50.6%)
+   * - partition_route_4
+     - partition
+     - GDS from make, SIGNOFF PASS
+     - +7.4 ps (+7.6 ps sign-off)
+     - 0
+     - +4.3 ps
+     - 0
+     - 0
+     - 3,067 um2 (51.8%)
    * - top_route_1 (rehearsal)
      - top
      - detailed route, first pass, stopped
@@ -139,4 +148,5 @@ the record's description.
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of
-run top_route_3).
+run top_route_3). Analyses without a run of their own: top_views_1 (the partition's
+timing view against flat timing, on the layout of run top_route_4).

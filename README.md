@@ -59,9 +59,10 @@ result and is not committed.
 | `make signoff-partition`, `make signoff-top` | the whole sign-off run of each level |
 | `make signoff` | both levels from their flows through sign-off, then the own checks |
 | `make views`, `make views LEVEL=cleburne_arf` | the hand-off views of the partition or the macro (GDS, LEF, Liberty, netlist, SPEF) |
+| `make handoff` | every hand-off view of both levels, gathered in `build/handoff` with its manifest, after `make signoff` |
 | `make top-place` | the top level through placement, with the partition's views |
 | `make top-tree`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-finish`, `make top-gds` | the top level from its tree (then the shift-mode session that balances `scan_clk` and repairs hold there) to its GDS, each stage from the one before |
-| `make checks` | the project's own checks beside sign-off (four-state run, scan shift, flat timing, power windows, targets) |
+| `make checks` | the project's own checks beside sign-off (partition-level bench, four-state run, scan shift, flat timing, power windows by level and group, targets) |
 | `make model` | the Murphi models of the tile ownership protocol (outside CI) |
 
 ## Tools
