@@ -145,6 +145,15 @@ the record's description.
      - 0
      - 0 after seven passes
      - 81.0% of the top's rows
+   * - top_route_5
+     - top
+     - GDS, whole sign-off run (not signed off; clock slew, port skew, outline, routing, drc, lvs, IR met)
+     - -25.6 ps (sign-off), -38.0 ps at global route
+     - -2.65 ns (sign-off)
+     - +0.8 ps in func, -4.2 ps in shift at FF (sign-off)
+     - 0
+     - 0 after five passes
+     - 81.4% of the top's rows
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of

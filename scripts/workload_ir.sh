@@ -18,7 +18,17 @@ for window in idle quarter; do
   {
     echo "# signoff/$LEVEL.toml over the $window window (scripts/workload_ir.sh)"
     echo "name = \"$LEVEL\""
-    sed -e "s/^\[power\]$/[power]\nworkload = \"test=${window},seed=1\"/" \
+    # at the top, each partition counts with the power of its own run over the same window, which
+    # the partition's run of this script must have measured first (sign-off's default is its
+    # full-load run)
+    macro=""
+    if [[ $LEVEL == cleburne_arf ]]; then
+      report=build/signoff/arf_partition.$window/report.json
+      need_files "$report"
+      mw=$(python3 -c "import json; f=json.load(open('$report'))['figures']['power_mw']; print(f['value'] if isinstance(f, dict) else f)")
+      macro="\nmacro_mw.arf_partition = $mw"
+    fi
+    sed -e "s/^\[power\]$/[power]\nworkload = \"test=${window},seed=1\"$macro/" \
         -e "s/^from_ns = \"full_start_ns\"$/from_ns = \"${window}_start_ns\"/" \
         -e "s/^to_ns = \"full_end_ns\"$/to_ns = \"${window}_end_ns\"/" signoff/$LEVEL.toml
   } > "$config"

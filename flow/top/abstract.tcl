@@ -92,7 +92,7 @@ if {$clocking eq "ideal"} {
 #   setup = data delay from the pin (late) - capture clock latency (early) + setup time
 #   hold  = capture clock latency (late) + hold time - data delay from the pin (early)
 # Both leave out the uncertainty, which the parent adds, as write_timing_model does. Each input
-# pin carries the largest transition of the table as its max_transition.
+# pin with arcs carries the largest transition of the table as its max_transition.
 if {$clocking eq "propagated"} {
   proc ps {seconds} {
     return [sta::time_sta_ui $seconds]
@@ -219,7 +219,13 @@ if {$clocking eq "propagated"} {
     if {![regexp {^pin\("[^"]*"\) \{\s*direction : input;\s*capacitance : [0-9.]+;} $body lead]} {
       error "$lib: pin $name does not open with its direction and capacitance"
     }
-    set new "$lead\n      max_transition : [format %.5f [lindex $view_input_transitions end]];"
+    # only a pin with arcs has a table range to keep: a pin under case analysis, such as scan_en,
+    # keeps the kit's limits (in run top_route_5 the top drove scan_en with 267 ps at SS, which
+    # times nothing)
+    set new $lead
+    if {[llength $groups]} {
+      append new "\n      max_transition : [format %.5f [lindex $view_input_transitions end]];"
+    }
     foreach group [concat $kept $groups] {
       append new "\n      $group"
     }

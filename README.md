@@ -13,35 +13,44 @@ scoreboard, and has an APB register block.
 
 ## Status
 
-The partition is signed off: `make LEVEL=arf_partition finish` builds it from an empty
-folder to GDS, and its whole sign-off run ends in `SIGNOFF PASS` (run
-partition_route_3, rebuilt figure for figure and passed again in run top_route_3). The
-top level is routed to GDS with the partition's GDS merged in and has had its whole
-sign-off run (run top_route_4); it is not signed off. Routing, drc, lvs, IR,
-electrical limits, port skew and functional setup and hold are met. It misses
-shift-mode hold by 197 ps at SS on the APB and reset inputs, flop D inputs that the
-flow's shift session had wrongly made false paths (now timed in the scripts, not yet
-rerun), and the clock slew limit on 17 port registers that the tree stage clocked
-from a long net. Every miss stands in `signoff/pending`. The
-figures below come from the runs named in the table and recorded in `runs/`.
+The partition is signed off: `make LEVEL=arf_partition finish` rebuilt it from
+synthesis with its core sized from the measured growth, and its whole sign-off run
+ends in `SIGNOFF PASS` at 51.8% utilization (run partition_route_4). The top level is
+routed to GDS on that partition, with the partition's GDS merged in, and has had its
+whole sign-off run (run top_route_5); it is not signed off, so the macro is not signed
+off. Its outline, 67,615 um2, meets the 68,000 um2 goal. The shift-mode misses of run
+top_route_4 on the APB and reset inputs are gone, and routing, drc, lvs, IR, clock slew
+and port skew are met. The electrical check fails on two partition `scan_en` pins
+against a transition limit that the partition's view set and no longer sets (not yet
+rerun). It misses functional
+setup by 25.6 ps at SS on the tensor inputs of partitions 7, 4 and 5, and shift hold by
+4.2 ps at FF on those of partition 6: the partition's timing view now carries its
+derated arcs as tables over the input transition, so sign-off and flat timing agree on
+these paths within 1 ps (run top_views_1, run top_route_5), and the window that the
+partition closed in its own session is too narrow at the top. Every miss stands in
+`signoff/pending`. The figures below come from the runs named in the table and
+recorded in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +13.2 ps, hold +4.7 ps (sign-off) | partition_route_3 |
-| Core clock, top, routed | 943 ps at SS, hold at FF | WNS +6.7 ps and hold +0.5 ps in func, hold -197 ps in shift at SS (sign-off) | top_route_4 |
+| Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +7.6 ps, hold +4.3 ps (sign-off) | partition_route_4 |
+| Core clock, top, routed | 943 ps at SS, hold at FF | WNS -25.6 ps and hold +0.8 ps in func, hold -4.2 ps in shift at FF (sign-off); flat timing -24.6 ps and -1.1 ps in func | top_route_5 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
-| Partition utilization | 52% | 50.6% after routing | partition_route_3 |
-| Channels between partitions | 12 um at most | 2.5 um | top_route_4 (floorplan of top_route_3) |
-| Spine height | 24.3 um derived minimum | 24.3 um | top_route_4 (floorplan of top_route_3) |
-| SLVT share | 35% of cells at most | 0.7% of the macro's cells (1,144 of 164,851) | top_route_4 (make check-targets on its final netlists) |
-| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | top_route_4 (make check-targets on its final netlists) |
-| Idle power | 15% of full load at most | 7.0% (5.43 of 77.6 mW at TT) | top_route_4 (make power-windows on its final netlists and parasitics) |
-| Quarter-load power | 38% of full load at most | 24.8% (19.3 of 77.6 mW at TT) | top_route_4 (make power-windows on its final netlists and parasitics) |
-| Static IR drop, partition | 0.4% at full load | 0.21% | partition_route_3 |
-| Static IR drop, top | 2.0% at full load | 1.04% on VDD, 1.05% on VSS | top_route_4 |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.52% on VDD, 1.57% on VSS (1.04% + 0.18%, 1.05% + 0.21%, times 1.25) | top_route_4, partition_route_3 |
+| Partition utilization | 52% +- 0.5 | 51.8% after routing | partition_route_4 |
+| Macro outline | 68,000 um2 at most | 67,615 um2 (358.8 x 188.5 um) | top_route_5 |
+| Clock slew at registers | 60 ps at TT | 58.8 ps | top_route_5 |
+| Port register skew | 47.2 ps | 31.6 ps at SS | top_route_5 |
+| Channels between partitions | 12 um at most | 2.16 um | top_route_5 |
+| Spine height | 24.29 um derived minimum | 24.30 um | top_route_5 |
+| SLVT share | 35% of cells at most | 0.7% of the macro's cells (1,144 of 164,851); not run on top_route_5 | top_route_4 (make check-targets on its final netlists) |
+| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435); not run on top_route_5 | top_route_4 (make check-targets on its final netlists) |
+| Idle power | 15% of full load at most | 7.0% (5.43 of 77.6 mW at TT); not run on top_route_5 | top_route_4 (make power-windows on its final netlists and parasitics) |
+| Quarter-load power | 38% of full load at most | 24.8% (19.3 of 77.6 mW at TT); not run on top_route_5 | top_route_4 (make power-windows on its final netlists and parasitics) |
+| Static IR drop, partition | 0.4% at full load | 0.19% | partition_route_4 |
+| Static IR drop, top | 2.0% at full load | 0.98% on VDD, 1.15% on VSS | top_route_5 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.52% on VDD, 1.57% on VSS (1.04% + 0.18%, 1.05% + 0.21%, times 1.25); not computed on top_route_5 | top_route_4, partition_route_3 |
 
 RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
 to `rtl/` names in its commit the report, review finding or failing test behind it.
