@@ -47,7 +47,7 @@ report_clock_arrivals $out/reports/cts_clock_built.txt
 
 # partition clock pins
 # the tree builder delays each partition pin as far as the latest register branch. Each pin is
-# brought to the registers' mean arrival less the view's insertion delay, plus a small lead for the
+# brought to the registers' mean arrival less the view's insertion delay, plus a lead (settings) for the
 # tensor inputs, by taking out the delay buffers that drive it alone or by adding more. In run
 # top_route_3 the one delay buffer size left partition 7 12.6 ps early at SS, where its tensor
 # inputs then missed setup by 9.1 ps while its outputs kept 58 ps: so each added buffer is the one
@@ -75,13 +75,32 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trim_lines {}
 set inserted 0
-foreach name [concat $north_row $south_row] {
-  set pin [get_pins $name/clk]
+set partition_names [concat $north_row $south_row]
+proc partition_pin {name} {
+  return [get_pins $name/clk]
+}
+# the sum of the pins' distances from their targets, which a change shared by several pins must lower
+proc partition_spread {} {
+  set total 0.0
+  foreach name $::partition_names {
+    set total [expr {$total + abs([partition_offset [partition_pin $name]])}]
+  }
+  return $total
+}
+set starts {}
+foreach name $partition_names {
+  dict set starts $name [partition_offset [partition_pin $name]]
+}
+
+# late pins: delay buffers that drive a pin alone come out, and then the buffer that drives the pin
+# is tried at stronger sizes. With the tree's levels balanced the pins hang on shared leaves, and in
+# run top_route_5 two pins stayed 10 and 13 ps late with no delay buffer of their own.
+set removed {}
+set upsized {}
+foreach name $partition_names {
+  set pin [partition_pin $name]
   set iterm [[$block findInst $name] findITerm clk]
-  set start [partition_offset $pin]
-  set offset $start
-  set removed 0
-  set added {}
+  set offset [partition_offset $pin]
   while {$offset > $clock_trim_tolerance} {
     set net [$iterm getNet]
     set driver [[$net getFirstOutput] getInst]
@@ -94,10 +113,39 @@ foreach name [concat $north_row $south_row] {
       error "delay buffer [$driver getName] not found"
     }
     remove_buffers $cells
-    incr removed
+    dict incr removed $name
     estimate_parasitics -placement
     set offset [partition_offset $pin]
   }
+  if {$offset > $clock_trim_tolerance} {
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[string match clkbuf_* [$driver getName]]} {
+      foreach cell $clock_trim_upsize_cells {
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL" || [$master getWidth] < [[$driver getMaster] getWidth]} {
+          continue
+        }
+        set before [partition_spread]
+        set previous [$driver getMaster]
+        $driver swapMaster $master
+        estimate_parasitics -placement
+        if {[partition_spread] < $before} {
+          dict lappend upsized $name "[$driver getName] $cell"
+        } else {
+          $driver swapMaster $previous
+          estimate_parasitics -placement
+        }
+      }
+    }
+  }
+}
+
+# early pins: a delay buffer at a time, each the size of several that lands nearest the target
+foreach name $partition_names {
+  set pin [partition_pin $name]
+  set iterm [[$block findInst $name] findITerm clk]
+  set offset [partition_offset $pin]
+  set added {}
   set box [$iterm getBBox]
   set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
   while {$offset < -$clock_trim_tolerance} {
@@ -126,8 +174,14 @@ foreach name [concat $north_row $south_row] {
     estimate_parasitics -placement
     set offset [partition_offset $pin]
   }
-  lappend trim_lines [format "%s offset_ps %.1f to %.1f from a lead of %.1f, %d delay buffers removed, added: %s" \
-    $name $start $offset $partition_clock_lead $removed [expr {[llength $added] ? [join $added] : "none"}]]
+  dict set adds $name $added
+}
+foreach name $partition_names {
+  lappend trim_lines [format "%s offset_ps %.1f to %.1f from a lead of %.1f, %d delay buffers removed, upsized: %s, added: %s" \
+    $name [dict get $starts $name] [partition_offset [partition_pin $name]] $partition_clock_lead \
+    [expr {[dict exists $removed $name] ? [dict get $removed $name] : 0}] \
+    [expr {[dict exists $upsized $name] ? [join [dict get $upsized $name] ", "] : "none"}] \
+    [expr {[llength [dict get $adds $name]] ? [join [dict get $adds $name]] : "none"}]]
 }
 set handle [open $out/reports/cts_partition_pins.txt w]
 puts $handle [join $trim_lines \n]

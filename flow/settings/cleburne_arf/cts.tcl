@@ -22,10 +22,26 @@ set macro_cluster_diameter 30
 # each partition pin is moved to within this of its target, one delay buffer at a time
 set clock_trim_tolerance 5
 set clock_delay_buffer BUFx2_ASAP7_75t_L
-set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
-# the partitions' registers are clocked this much after the top's mean: their tensor inputs had
-# 9.1 ps less setup slack than their outputs' 58 ps at SS where a pin came early (run top_route_3)
-set partition_clock_lead 10
+# the smallest of them added about 22 ps, and in run top_route_5 four pins stayed 9 to 12 ps early,
+# where any of them overshot: the strong SLVT buffers add less
+set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# a late pin's driving leaf buffer is tried at these sizes, while the pins' total distance from
+# their targets falls
+set clock_trim_upsize_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL}
+# the partitions' registers are clocked this much after the top's mean, averaged over SS and FF.
+# Sign-off counts each tensor input from a top register that it derates late, against a partition
+# pin that it derates early, with no credit for the shared root, so the top's 300 ps to that pin
+# cost the partition's window about 30 ps of setup at SS and 20 ps of hold at FF. In run
+# top_route_5 every partition's tc_acq_valid and tc_rd_sel inputs (a port buffer and nothing else)
+# missed setup at SS by up to 25.6 ps while they kept 17 to 33 ps of hold at FF, and their setup
+# rose about 0.84 ps with each ps that the pin came later at SS: the pin of partition 6, which came
+# 29 ps late at SS, read -0.1 ps, that of partition 7, 2 ps early, -25.6 ps. No output of a
+# partition had less than 70 ps of setup at SS. A lead of 32 ps puts the pins about 34 ps late at SS
+# and 30 ps at FF, and the tensor write inputs, whose top hold buffers set their hold at FF, keep
+# the setup to trade for it (each pin's setup at SS and hold at FF summed to 1 to 14 ps in that
+# run, and a pin 35 ps later at SS and 21 ps at FF adds about 14 to that sum)
+set partition_clock_lead 32
 # a clock buffer whose driven buffers spread wider than this moves to their middle if that brings
 # the port registers nearer the mean; port registers further than the target from the mean are
 # moved in the tree (sign-off allows 47 ps at every corner)
