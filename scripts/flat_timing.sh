@@ -12,6 +12,7 @@ OUT=${CHECK_FOLDER:-build/checks/flat_timing/$STAGE}
 mkdir -p "$OUT"
 need_tools sta openroad perl
 unpack_kit
+unpack_shift_kit
 netlist cleburne_arf "$STAGE" build/checks/netlists
 netlist arf_partition "$STAGE" build/checks/netlists
 parasitics=
@@ -25,7 +26,9 @@ fi
 # one session for each mode and corner, four at a time
 for mode in func shift; do
   for corner in SS FF; do
-    CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_STAGE=$STAGE CHECK_OUT=$OUT CHECK_PARASITICS="$parasitics" \
+    kit=$KIT_DIR
+    [[ $mode == shift ]] && kit=$SHIFT_KIT_DIR
+    KIT_DIR=$kit CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_STAGE=$STAGE CHECK_OUT=$OUT CHECK_PARASITICS="$parasitics" \
       sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$OUT/${mode}_$corner.log" 2>&1 &
   done
 done

@@ -20,3 +20,20 @@ unpack_kit() {
   grep -q 'cell (ICGx1_ASAP7_75t_L)' "$KIT_DIR/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" || fail "the kit's Liberty files did not unpack into $KIT_DIR"
   touch "$KIT_DIR/unpacked"
 }
+
+# shift mode holds every gate's test enable high, but sta's constant propagation takes a kit gate
+# whose enable is constant low as closed, whatever its test enable: in the flat shift session the
+# APB registers behind the hold and read gates, whose enables psel held low, had no clock. The
+# shift copies make each gate a plain cell that passes its clock, so they serve shift mode only.
+unpack_shift_kit() {
+  unpack_kit
+  SHIFT_KIT_DIR=$KIT_DIR/shift
+  [[ -f $SHIFT_KIT_DIR/unpacked ]] && return 0
+  mkdir -p "$SHIFT_KIT_DIR"
+  cp "$KIT_DIR"/*.lib "$SHIFT_KIT_DIR/"
+  perl -ni -e 'print unless /^\s*(clock_gating_integrated_cell : \S+|clock_gate_(out|enable|test|clock)_pin : true);/' \
+    "$SHIFT_KIT_DIR"/asap7sc7p5t_SEQ_*.lib
+  perl -pi -e 's/state_function : "CLK & IQ";/state_function : "CLK";/' "$SHIFT_KIT_DIR"/asap7sc7p5t_SEQ_*.lib
+  ! grep -q 'clock_gat' "$SHIFT_KIT_DIR"/asap7sc7p5t_SEQ_*.lib || fail "the shift copies still mark a clock gate"
+  touch "$SHIFT_KIT_DIR/unpacked"
+}
