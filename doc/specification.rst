@@ -815,8 +815,8 @@ The top takes the larger share because its path from alternating bumps through M
 M8 is the long one, while a partition drops a few tenths of a percent from its
 pins. The M8 and M9 straps are sized from the top's share. Sign-off checks each level
 against its share, and the project's target script reports the sum scaled to 1.25
-times full load. Run top_route_4 reads 1.04% (VDD) and 1.05% (VSS) at the top and
-run partition_route_3 0.18% and 0.21% in the partition: 1.52% and 1.57% at 1.25
+times full load. Run top_route_5 reads 0.98% (VDD) and 1.15% (VSS) at the top and
+run partition_route_4 0.19% on both rails in the partition: 1.46% and 1.68% at 1.25
 times full load.
 
 Power plan
@@ -856,8 +856,70 @@ An idle share of 15% gives at most 36.3%, under 38%.
 
 At least 95% of the flops must sit behind clock gates. In the partition about 40
 flops are free-running, and at the top only control flops are. The shares are
-counted from the synthesized netlists. No power figure is given here until the power
-runs of the final netlist are made.
+counted from the synthesized netlists.
+
+The figures below come from the final netlists of both levels with sign-off's
+parasitics (run checks_top_route_5, on the layout of run top_route_5). Standard-cell
+power is from the gate-level testbench run of each workload at TT, with SS and FF in
+parentheses. The clock tree is the clock gates and the tree's buffers, the array is the
+partitions' array flops.
+
+.. list-table:: Power by workload in mW
+   :header-rows: 1
+
+   * - Workload
+     - Top clock tree
+     - Top rest
+     - Partition clock trees
+     - Partition arrays
+     - Partition rest
+     - Macro
+   * - full load
+     - 4.26
+     - 13.47
+     - 15.42
+     - 7.02
+     - 38.02
+     - 78.19 (66.81, 102.48)
+   * - quarter load
+     - 2.53
+     - 1.42
+     - 5.25
+     - 1.55
+     - 8.87
+     - 19.63 (19.67, 25.47), 25.1%
+   * - idle
+     - 2.53
+     - 0.44
+     - 2.17
+     - 0.07
+     - 0.54
+     - 5.75 (8.39, 7.25), 7.4%
+
+Static IR drop is sign-off's own analysis over each workload's window. The partition is
+measured busy in its own window, and at the top each of the eight instances counts with
+that power, so the quarter-load top figure is an upper bound (55.3 mW of partitions
+where the gate-level run reads 15.7 mW).
+
+.. list-table:: Static IR drop by workload
+   :header-rows: 1
+
+   * - Workload
+     - Partition
+     - Top
+     - Both levels at 1.25 times
+   * - full load
+     - 0.19%
+     - 0.98% (VDD), 1.15% (VSS)
+     - 1.46% (VDD), 1.68% (VSS)
+   * - quarter load
+     - 0.19%
+     - 0.82% at most
+     -
+   * - idle
+     - 0.12%
+     - 0.34%
+     -
 
 Verification
 ------------
@@ -924,7 +986,8 @@ is all the testbench may observe.
    * - Mutant
      - Why no port shows it
    * - ``sb_busy`` term from the scoreboard's tile collector into the partition gate
-       enable (top)
+       enable (top), or the tile collector reading another tile's state (run
+       top_route_5)
      - every register under the gate that loads a value used later is also enabled by
        ``sb_owned``, a collector valid or the reset
    * - ``|rd_sel_q`` term of the partition gate enable stuck at 0 (top)
