@@ -23,14 +23,14 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use [get_lib_cells */BUF*]
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 unset_dont_use [get_lib_cells */BUF*]
 set_dont_use $dont_use
 
 # a delay cell on a port net can take the setup slack of a clock gate's enable on the same net.
 # One more pass of setup repair gives it back, and plain buffers close the hold that it leaves.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 
 # legalize the repairs and route their nets again
 global_route -start_incremental
@@ -41,7 +41,7 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 # legalizing the repairs moves cells, and the fast corner then lost up to 9 ps on scan stitches
 # and collector inputs, so hold is repaired once more on the rerouted nets
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
