@@ -1,4 +1,4 @@
-# the pin order of a level along each edge of its die, read from the final database: one line a
+# the signal pin order of a level along each edge of its die, read from the final database: one line a
 # pin with its edge, its place along that edge (west to east, or south to north), its layer and
 # its centre in um
 source flow/common.tcl
@@ -11,10 +11,13 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set rows {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      set x [expr {[$box xCenter] / double($dbu)}]
-      set y [expr {[$box yCenter] / double($dbu)}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       set distances [list \
         north [expr {[$die yMax] / double($dbu) - $y}] south [expr {$y - [$die yMin] / double($dbu)}] \
         west [expr {$x - [$die xMin] / double($dbu)}] east [expr {[$die xMax] / double($dbu) - $x}]]
