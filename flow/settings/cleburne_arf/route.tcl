@@ -11,3 +11,7 @@ set route_iterations 12
 # partition pins 32 ps after the mean, the tree stage of run top_route_6 left hold at -20.1 ps on
 # them with setup at +14.4 ps, under a setup margin of 10 ps
 set hold_setup_margin 0
+# and keeps 8 ps of hold, against 3 ps before routing. It sees only the functional mode, and in
+# shift mode the tensor inputs read 5 ps less hold at FF, through scan_clk's own path to the clock
+# mux (run top_route_5: -4.2 ps in shift against +0.8 ps in func on partition 6's write inputs)
+set hold_margin 8
