@@ -99,6 +99,7 @@ if {$clocking eq "propagated"} {
   }
   set arcs {}
   set gated {}
+  set bounded {}
   foreach transition $view_input_transitions {
     set_input_transition $transition [all_inputs -no_clocks]
     foreach port [all_inputs -no_clocks] {
@@ -107,6 +108,9 @@ if {$clocking eq "propagated"} {
         foreach edge {rise fall} {
           foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 \
               -endpoint_path_count 1] {
+            if {[$end is_path_delay]} {
+              dict set bounded $name 1
+            }
             if {![$end is_check]} {
               continue
             }
@@ -154,6 +158,7 @@ if {$clocking eq "propagated"} {
   }
   set rewritten 0
   set added 0
+  set kept_bounded 0
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
     set head "pin(\"$name\") \{"
@@ -209,8 +214,14 @@ if {$clocking eq "propagated"} {
         }
       }
     }
+    # an input that only a maximum delay bounds, such as the top's reset pins into their
+    # synchronizers, keeps the arcs that write_timing_model made from that bound
     if {$old && ![llength $groups]} {
-      error "$name had $old setup and hold arcs and this session found no path from it"
+      if {![dict exists $bounded $name]} {
+        error "$name had $old setup and hold arcs and this session found no path from it"
+      }
+      set kept [regexp -all -inline {timing\(\) \{[^\{\}]*(?:\{[^\{\}]*\}[^\{\}]*)*\}} $body]
+      incr kept_bounded
     }
     if {!$old && [llength $groups]} {
       incr added
@@ -244,6 +255,6 @@ if {$clocking eq "propagated"} {
   }
   close $handle
   puts "abstract: [dict size $arcs] derated arcs, $rewritten pins rewritten, $added pins given arcs they lacked,\
-    [dict size $gated] arcs set by a clock gate's enable"
+    [dict size $gated] arcs set by a clock gate's enable, $kept_bounded pins bounded by a maximum delay kept as written"
 }
 puts "abstract: $lib from $stage, $clocking clock"
