@@ -230,9 +230,11 @@ The macro's Liberty models the functional mode only. Each input's setup and hold
 are tables over its input transition (5, 20, 40 and 80 ps), written from the macro's
 own derated paths; each input pin carries 80 ps as its ``max_transition``, and the
 integrator's repair must keep the pins inside it. Output arcs are tables over the load
-and take the parent's derates as any cell does. No arc covers scan shift, the crossings
-between ``clk`` and ``pclk``, or the reset inputs, which the constraints bound by a
-maximum delay; time those with the SDC of each mode on the netlist and SPEF. The LEF
+and take the parent's derates as any cell does. No arc covers scan shift or the
+crossings between ``clk`` and ``pclk``. The reset inputs, which the constraints bound by
+a maximum delay into their synchronizers, keep the scalar arcs of the timing model
+writer, without derates. Time these with the SDC of each mode on the netlist and SPEF.
+The LEF
 obstructs the whole outline on every layer that the macro uses. The partition's views
 follow the same rules; chip integration does not need them unless it times the macro
 flat (``scripts/flat_timing.sh`` shows how: each partition instance takes the

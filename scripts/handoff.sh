@@ -87,8 +87,9 @@ What each view leaves out
   transition at 5, 20, 40 and 80 ps, written from the block's own derated paths, clock gate
   enables included; each input pin carries 80 ps as max_transition, and beyond it the tables
   extrapolate. Output arcs are tables over the load, without derates (the parent's derate applies
-  to them as to any cell). The crossings between clk and pclk, and the reset inputs, which the
-  constraints bound by a maximum delay, have no arc. No power, no pulse width and no noise data.
+  to them as to any cell). The crossings between clk and pclk have no arc. The macro's reset
+  inputs, which the constraints bound by a maximum delay into their synchronizers, keep
+  write_timing_model's scalar arcs, without derates. No power, no pulse width and no noise data.
 - macro/cleburne_arf.lef, partition/arf_partition.lef: abstracts; each occupied layer is one
   obstruction over the whole block, and supply pins lie on each level's top grid layer.
 - spef/: sign-off's extraction of each level at each RC corner; the partition's file applies to
