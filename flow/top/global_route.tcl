@@ -15,7 +15,9 @@ dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-tee -file $reports/grt.log {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose}
+# the report file's name is substituted here, since the router keeps it for the incremental
+# routes and an unsubstituted name stopped run top_route_6 when one of them wrote markers
+tee -file $reports/grt.log "global_route -congestion_report_file $reports/grt_congestion.rpt -verbose"
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
