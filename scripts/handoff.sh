@@ -55,17 +55,20 @@ for level in cleburne_arf arf_partition; do
 done
 
 # constraints of each mode, and the pin orders
+# the sessions take the level's build folder as OUT, so each destination is named first
 for mode in func shift; do
-  LEVEL=cleburne_arf OUT=$TOP KIT_DIR=$TOP/kit HANDOFF_MODE=$mode HANDOFF_SDC="$OUT/sdc/cleburne_arf.$mode.sdc" \
+  sdc="$OUT/sdc/cleburne_arf.$mode.sdc"
+  LEVEL=cleburne_arf OUT=$TOP KIT_DIR=$TOP/kit HANDOFF_MODE=$mode HANDOFF_SDC="$sdc" \
     openroad -no_init -no_splash -exit flow/handoff/sdc.tcl > "$OUT/sdc/$mode.log" 2>&1 \
     || { tail -n 20 "$OUT/sdc/$mode.log"; echo "handoff FAIL: SDC of $mode"; exit 1; }
-  need "$OUT/sdc/cleburne_arf.$mode.sdc"
+  need "$sdc"
 done
 for level in cleburne_arf arf_partition; do
-  LEVEL=$level OUT=build/$level KIT_DIR=build/$level/kit HANDOFF_PINS="$OUT/pins/$level.pins" \
+  pins="$OUT/pins/$level.pins"
+  LEVEL=$level OUT=build/$level KIT_DIR=build/$level/kit HANDOFF_PINS="$pins" \
     openroad -no_init -no_splash -exit flow/handoff/pin_order.tcl > "$OUT/pins/$level.log" 2>&1 \
     || { tail -n 20 "$OUT/pins/$level.log"; echo "handoff FAIL: pin order of $level"; exit 1; }
-  need "$OUT/pins/$level.pins"
+  need "$pins"
 done
 rm -f "$OUT"/sdc/*.log "$OUT"/pins/*.log
 
@@ -93,7 +96,8 @@ What each view leaves out
 - macro/cleburne_arf.lef, partition/arf_partition.lef: abstracts; each occupied layer is one
   obstruction over the whole block, and supply pins lie on each level's top grid layer.
 - spef/: sign-off's extraction of each level at each RC corner; the partition's file applies to
-  each of its eight instances (read_spef -path u_partitionN).
+  each of its eight instances (read_spef -path u_partitionN). The kit has one set of RC rules,
+  so the three corners' files of a level are the same.
 - sdc/: the constraints of each mode with the port budgets resolved to their reference
   registers at TT on the final layout.
 - pins/: every pin of each level by edge, west to east or south to north, from the final database.
