@@ -157,5 +157,6 @@ the record's description.
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of
-run top_route_3). Analyses without a run of their own: top_views_1 (the partition's
+run top_route_3), checks_top_route_5 (power by workload, level and group, IR by
+workload, targets and flat timing on those of run top_route_5). Analyses without a run of their own: top_views_1 (the partition's
 timing view against flat timing, on the layout of run top_route_4).

@@ -44,13 +44,17 @@ recorded in `runs/`.
 | Port register skew | 47.2 ps | 31.6 ps at SS | top_route_5 |
 | Channels between partitions | 12 um at most | 2.16 um | top_route_5 |
 | Spine height | 24.29 um derived minimum | 24.30 um | top_route_5 |
-| SLVT share | 35% of cells at most | 0.7% of the macro's cells (1,144 of 164,851); not run on top_route_5 | top_route_4 (make check-targets on its final netlists) |
-| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435); not run on top_route_5 | top_route_4 (make check-targets on its final netlists) |
-| Idle power | 15% of full load at most | 7.0% (5.43 of 77.6 mW at TT); not run on top_route_5 | top_route_4 (make power-windows on its final netlists and parasitics) |
-| Quarter-load power | 38% of full load at most | 24.8% (19.3 of 77.6 mW at TT); not run on top_route_5 | top_route_4 (make power-windows on its final netlists and parasitics) |
+| SLVT share | 35% of cells at most | 1.9% of the macro's cells (3,117 of 165,679) | checks_top_route_5 (make check-targets on the final netlists of top_route_5) |
+| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | checks_top_route_5 |
+| Idle power | 15% of full load at most | 7.4% (5.75 of 78.19 mW at TT) | checks_top_route_5 (make power-windows on the final netlists and parasitics) |
+| Quarter-load power | 38% of full load at most | 25.1% (19.63 of 78.19 mW at TT) | checks_top_route_5 |
 | Static IR drop, partition | 0.4% at full load | 0.19% | partition_route_4 |
 | Static IR drop, top | 2.0% at full load | 0.98% on VDD, 1.15% on VSS | top_route_5 |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.52% on VDD, 1.57% on VSS (1.04% + 0.18%, 1.05% + 0.21%, times 1.25); not computed on top_route_5 | top_route_4, partition_route_3 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.46% on VDD, 1.68% on VSS (0.98% + 0.19%, 1.15% + 0.19%, times 1.25) | checks_top_route_5 |
+
+The power of each workload by level and group at TT, SS and FF, and the IR drop of each
+workload at both levels, are in the specification's power plan and in run
+checks_top_route_5.
 
 RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
 to `rtl/` names in its commit the report, review finding or failing test behind it.
