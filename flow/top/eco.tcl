@@ -33,6 +33,38 @@ set routed_hold [sta::worst_slack -min]
 # so no guide changes either.
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+
+# hold delay cells on failing setup paths
+# the hold delay cells are dont_use outside hold repair, so the swap above leaves them alone. A
+# delay cell that global routing put on a port net for one register's hold also slows the other
+# loads of that net: in run top_route_6 one before vrf_wr_valid's port buffer took 87 ps of a clock
+# gate enable's setup at SS. Such a cell takes the next faster threshold voltage, so long as the
+# worst hold slack gets no worse.
+set faster {R L L SL}
+set delay_swaps 0
+foreach end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach point [get_property $end points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {![llength $cell] || ![regexp {^(HB[0-9]xp67_ASAP7_75t_)([A-Z]+)$} [get_property $cell ref_name] -> stem vt] \
+        || ![dict exists $faster $vt]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set replacement [[ord::get_db] findMaster $stem[dict get $faster $vt]]
+    if {$replacement eq "NULL" || [$replacement getWidth] != [[$inst getMaster] getWidth]} {
+      continue
+    }
+    set hold_before [sta::worst_slack -min]
+    set setup_before [sta::worst_slack -max]
+    $inst swapMaster $replacement
+    if {[sta::worst_slack -min] < min($hold_before, 0.0) || [sta::worst_slack -max] < $setup_before} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      continue
+    }
+    incr delay_swaps
+  }
+}
 set eco_wns [sta::worst_slack -max]
 
 # hold
@@ -79,7 +111,6 @@ set eco_hold [sta::worst_slack -min]
 # worst hold slack gets no worse. After global routing the scan enable tree, whose nets are under
 # case analysis in every repair, drove SE pins up to 47 ps over the limit, and a few data nets
 # were over too (run top_route_3).
-set faster {R L L SL}
 set slew_before [sta::max_slew_violation_count]
 set slew_swaps 0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -132,6 +163,7 @@ set slew_after [sta::max_slew_violation_count]
 set handle [open $reports/eco_summary.txt w]
 puts $handle "routed_wns_ps [format %.1f $routed_wns]"
 puts $handle "routed_hold_ps [format %.1f $routed_hold]"
+puts $handle "delay_cell_swaps $delay_swaps"
 puts $handle "eco_wns_ps [format %.1f $eco_wns]"
 puts $handle "hold_swaps $swaps"
 puts $handle "eco_hold_ps [format %.1f $eco_hold]"
