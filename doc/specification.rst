@@ -662,7 +662,19 @@ repeaters to all eight partitions and gets half the period outside.
 
 The partition's functional SDC applies these values with the same reasons.
 Sign-off times the top with the partition as its timing view and does not check that
-the two levels add up. The project's flat timing run of the whole macro checks it, with
+the two levels add up.
+
+The allowance *A* covers the top's port buffer and wire but not its clock. At the top,
+sign-off counts a ``tc*`` input's budget from the top register nearest the mean clock
+arrival, derated late, and captures it at the partition's clock pin, derated early,
+with no credit for the tree they share. The top's tree up to the partition pin (about
+300 ps at SS) therefore costs the window that the partition closed in its own session
+about 30 ps of setup at SS and 20 ps of hold at FF. In run top_route_5, with each
+partition clocked 10 ps after the top's registers, the tensor control inputs missed
+setup by up to 25.6 ps while keeping 17 to 33 ps of hold at FF. The top's tree now
+clocks each partition 32 ps after the mean of the top's registers (averaged over SS
+and FF), which moves that hold margin into setup, and the tensor write inputs take
+their hold delay out of their own setup. The project's flat timing run of the whole macro checks it, with
 the port budgets counted from the top's own registers as in sign-off.
 
 The partition's timing view (``flow/top/abstract.tcl``) is written from the routed
