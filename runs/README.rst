@@ -154,6 +154,15 @@ the record's description.
      - 0
      - 0 after five passes
      - 81.4% of the top's rows
+   * - top_route_6
+     - top
+     - GDS, sign-off's timing, electrical, clock and routing checks (not signed off; setup, slew and routing met)
+     - +7.1 ps (sign-off), -24.8 ps at global route
+     - 0 (sign-off)
+     - -14.9 ps in func, -19.8 ps in shift at FF (sign-off)
+     - 0
+     - 0 after four passes
+     - 81.5% of the top's rows
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of

@@ -9,32 +9,32 @@ tiles between the partitions and the vector register file through a collector
 crossbar and a transposer, tracks the ownership of the 24 tiles in a hazard
 scoreboard, and has an APB register block.
 
-![Top level after detailed routing](runs/top_route_4.png)
+![Top level after detailed routing](runs/top_route_6.png)
 
 ## Status
 
 The partition is signed off: `make LEVEL=arf_partition finish` rebuilt it from
 synthesis with its core sized from the measured growth, and its whole sign-off run
-ends in `SIGNOFF PASS` at 51.8% utilization (run partition_route_4). The top level is
-routed to GDS on that partition, with the partition's GDS merged in, and has had its
-whole sign-off run (run top_route_5); it is not signed off, so the macro is not signed
-off. Its outline, 67,615 um2, meets the 68,000 um2 goal. The shift-mode misses of run
-top_route_4 on the APB and reset inputs are gone, and routing, drc, lvs, IR, clock slew
-and port skew are met. The electrical check fails on two partition `scan_en` pins
-against a transition limit that the partition's view set and no longer sets (not yet
-rerun). It misses functional
-setup by 25.6 ps at SS on the tensor inputs of partitions 7, 4 and 5, and shift hold by
-4.2 ps at FF on those of partition 6: the partition's timing view now carries its
-derated arcs as tables over the input transition, so sign-off and flat timing agree on
-these paths within 1 ps (run top_views_1, run top_route_5), and the window that the
-partition closed in its own session is too narrow at the top. Every miss stands in
-`signoff/pending`. The figures below come from the runs named in the table and
-recorded in `runs/`.
+ends in `SIGNOFF PASS` at 51.8% utilization (run partition_route_4), also at the
+release bars (run partition_release_1). The top level is routed to GDS on that
+partition, with the partition's GDS merged in; it is not signed off, so the macro is
+not signed off and release 1.0 has not been made. Run top_route_5 had the whole
+sign-off run: outline (67,615 um2 against 68,000), routing, drc, lvs, IR, clock slew
+and port skew met, and functional setup missed by 25.6 ps at SS on the tensor inputs.
+Sign-off counts those inputs from a top register derated late against the partition
+pin derated early, so the top's clock tree takes about 30 ps of setup and 20 ps of hold
+from the window that the partition closed alone. Run top_route_6 clocks the partitions
+32 ps after the top's mean: sign-off's timing checks now meet setup (+7.1 ps) and the
+transition limits, and miss hold at FF by 14.9 ps in func and 19.8 ps in shift on the
+tensor write inputs, worst on partition 4. Its drc, lvs, IR and function checks were not
+run. Every miss stands in `signoff/pending`. The figures below come from the runs named
+in the table and recorded in `runs/`, and the hand-off views in
+`build/handoff_top_route_5` were built by `scripts/handoff.sh` from run top_route_5.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +7.6 ps, hold +4.3 ps (sign-off) | partition_route_4 |
-| Core clock, top, routed | 943 ps at SS, hold at FF | WNS -25.6 ps and hold +0.8 ps in func, hold -4.2 ps in shift at FF (sign-off); flat timing -24.6 ps and -1.1 ps in func | top_route_5 |
+| Core clock, top, routed | 943 ps at SS, hold at FF | WNS +7.1 ps; hold -14.9 ps in func and -19.8 ps in shift at FF (sign-off's timing checks) | top_route_6 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
