@@ -4,7 +4,10 @@ top_route_6: partition pins clocked after the mean for the tensor input window
 ``make LEVEL=arf_partition top-abstract top-gds`` in the build folder on 8 threads, from
 placement on (floorplan and grid unchanged), at commit 7995a4b for the tree, ae1fea3 for
 global routing and e5bb7b1 for the ECO, with the partition views of run partition_route_4 written again by the
-current ``flow/top/abstract.tcl`` (``max_transition`` only on inputs with arcs).
+current ``flow/top/abstract.tcl`` (``max_transition`` only on inputs with arcs). The second
+global routing attempt and the stages after it ran with those views held by ``make -o``, since
+``flow/top/abstract.tcl`` had changed since only for the macro's own view (its floorplan stamp
+still matched).
 
 Cause
 -----
