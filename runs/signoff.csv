@@ -34,11 +34,11 @@ cleburne_arf,core_area_um2,67421.2
 cleburne_arf,die_area_um2,67614.9
 cleburne_arf,excepted_endpoints,136
 cleburne_arf,exceptions,12
-cleburne_arf,hold_slack_ns,-0.00416
+cleburne_arf,hold_slack_ns,-0.019806
 cleburne_arf,max_delays_ns,0.943
 cleburne_arf,period_ns,0.943
 cleburne_arf,power_mw,79.351
-cleburne_arf,setup_slack_ns,-0.025562
+cleburne_arf,setup_slack_ns,0.007091
 cleburne_arf,synth_cells,16670
 cleburne_arf,timed_endpoints,37050
-cleburne_arf,wire_length_um,291958
+cleburne_arf,wire_length_um,293729

@@ -123,6 +123,17 @@ drc, lvs, IR, power and function checks were not run on it::
            fail hold/shift/SS: -0.00584 ns (at least 0), vrf_wr_valid to u_transposer.fill_word[0]$_SDFFE_PN0P_/D; 46 of 16131 endpoints miss
    PASS  corners      11 of 11 items passed
    PASS  routing      6 of 6 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          22 of 22 items passed
+   ERROR goals        0 of 3 items passed
+   SIGNOFF FAIL cleburne_arf (not signed off): 7 passed; failed: electrical, goals; open: slack
+
+Goals could not be judged in a run without the bench, whose figures two goals need; the
+outline is unchanged from run top_route_5 (67,614.9 um2). Clock slew is 57.2 ps at TT and
+the functional port skew 37.9 ps at SS, against 60 and 47.2 ps. ``--record`` renewed the
+setup, hold and wire length figures in ``runs/signoff.csv``.
 
 Electrical failed only on its stale pending row: the partitions' ``scan_en`` pins no longer
 carry a transition limit, and no other pin misses one. The row is removed.

@@ -40,8 +40,8 @@ in the table and recorded in `runs/`, and the hand-off views in
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
 | Partition utilization | 52% +- 0.5 | 51.8% after routing | partition_route_4 |
 | Macro outline | 68,000 um2 at most | 67,615 um2 (358.8 x 188.5 um) | top_route_5 |
-| Clock slew at registers | 60 ps at TT | 58.8 ps | top_route_5 |
-| Port register skew | 47.2 ps | 31.6 ps at SS | top_route_5 |
+| Clock slew at registers | 60 ps at TT | 57.2 ps | top_route_6 |
+| Port register skew | 47.2 ps | 37.9 ps at SS | top_route_6 |
 | Channels between partitions | 12 um at most | 2.16 um | top_route_5 |
 | Spine height | 24.29 um derived minimum | 24.30 um | top_route_5 |
 | SLVT share | 35% of cells at most | 1.9% of the macro's cells (3,117 of 165,679) | checks_top_route_5 (make check-targets on the final netlists of top_route_5) |
