@@ -16,7 +16,7 @@ ABSTRACT_ENV := $(PARTITION_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_CLO
 ABSTRACT_INPUTS := $(PARTITION_BUILD)/$(ABSTRACT_SOURCE).odb $(wildcard $(PARTITION_BUILD)/$(ABSTRACT_SOURCE).spef) \
   flow/top/abstract.tcl constraints/arf_partition.func.sdc flow/common.tcl $(call stage_settings,arf_partition,views)
 
-TOP_TARGETS := top-abstract top-floorplan top-pdn top-place top-tree top-cts top-grt top-route top-eco top-finish top-gds top-views \
+TOP_TARGETS := top-abstract top-floorplan top-pdn top-place top-tree top-cts top-grt top-route top-eco top-hold top-finish top-gds top-views \
   top-bumps top-power-sources check-floorplan-top signoff-top handoff
 .PHONY: $(TOP_TARGETS)
 
@@ -31,6 +31,7 @@ top-cts: $(TOP_BUILD)/5_1_cts.odb
 top-grt: $(TOP_BUILD)/5_2_grt.odb
 top-route: $(TOP_BUILD)/5_3_route.odb
 top-eco: $(TOP_BUILD)/5_4_eco.odb
+top-hold: $(TOP_BUILD)/5_5_hold.odb
 top-finish: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -71,7 +72,9 @@ $(eval $(call stamp_at,$(TOP_BUILD)/shift,$(TOP_BUILD)/5_0_tree.odb flow/top/shi
 $(eval $(call stamp_at,$(TOP_BUILD)/grt,$(TOP_BUILD)/5_1_cts.odb flow/top/global_route.tcl $(call TOP_TIMING,route)))
 $(eval $(call stamp_at,$(TOP_BUILD)/route,$(TOP_BUILD)/5_2_grt.odb flow/top/route.tcl $(call top_session,route)))
 $(eval $(call stamp_at,$(TOP_BUILD)/eco,$(TOP_BUILD)/5_3_route.odb flow/top/eco.tcl flow/top/eco_apply.tcl $(call TOP_TIMING,finish)))
-$(eval $(call stamp_at,$(TOP_BUILD)/finish,$(TOP_BUILD)/5_4_eco.odb flow/top/finish.tcl $(call TOP_TIMING,finish)))
+$(eval $(call stamp_at,$(TOP_BUILD)/hold,$(TOP_BUILD)/5_4_eco.odb $(wildcard flow/top/hold_*.tcl) flow/top/shift_constraints.tcl \
+  constraints/$(TOP_LEVEL).shift.sdc $(PARTITION_VIEWS)/arf_partition_tt.lib $(call TOP_TIMING,finish)))
+$(eval $(call stamp_at,$(TOP_BUILD)/finish,$(TOP_BUILD)/5_5_hold.odb flow/top/finish.tcl $(call TOP_TIMING,finish)))
 $(eval $(call stamp_at,$(TOP_BUILD)/gds,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(PARTITION_BUILD)/6_final.gds))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.hash
@@ -118,6 +121,15 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/eco.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/eco.log 2>&1 || { tail -n 20 $(TOP_LOGS)/eco.log; exit 1; }
 	$(TOP_ENV) $(OPENROAD) flow/top/eco_apply.tcl > $(TOP_LOGS)/eco_apply.log 2>&1 || { tail -n 20 $(TOP_LOGS)/eco_apply.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/eco_summary.txt
+
+# the hold ECO: a shift-mode table, the delay cells chosen in the functional mode, and a session that
+# puts them on the routed database and routes their nets (flow/top/hold_*.tcl)
+$(TOP_BUILD)/5_5_hold.odb: $(TOP_BUILD)/hold.hash
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) $(OPENROAD) flow/top/hold_table.tcl > $(TOP_LOGS)/hold_table.log 2>&1 || { tail -n 20 $(TOP_LOGS)/hold_table.log; exit 1; }
+	$(TOP_ENV) $(OPENROAD) flow/top/hold_choose.tcl > $(TOP_LOGS)/hold_choose.log 2>&1 || { tail -n 20 $(TOP_LOGS)/hold_choose.log; exit 1; }
+	$(TOP_ENV) $(OPENROAD) flow/top/hold_insert.tcl > $(TOP_LOGS)/hold_insert.log 2>&1 || { tail -n 20 $(TOP_LOGS)/hold_insert.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/hold_eco_summary.txt $(TOP_BUILD)/reports/hold_eco_route.txt
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/finish.hash
 	@mkdir -p $(TOP_LOGS)

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/top/corners.tcl
 source flow/top/reports.tcl
-read_db $out/5_4_eco.odb
+read_db $out/5_5_hold.odb
 set reports $out/reports
 
 # fill

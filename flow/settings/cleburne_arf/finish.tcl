@@ -2,3 +2,28 @@
 # the routed top is repaired once more on its extracted parasitics
 set eco_setup_margin 5
 set eco_hold_margin 3
+
+# hold ECO on the routed top
+# sign-off times each tensor input from the top register nearest the mean arrival, derated late,
+# against the partition pin derated early, with no credit for their shared tree. After the ECO
+# above, run top_route_6 missed hold at the partition pins by up to 14.9 ps at FF in func and
+# 19.8 ps in shift, with setup at SS left over on most of those pins. A delay cell before each
+# such pin moves hold by its FF delay and setup by its SS delay, about twice as much with the
+# derates and both edges, so the cells come from the fastest threshold voltage, whose SS to FF
+# ratio is the lowest of the kit's (BUFx2 and HB1xp67 to HB4xp67, 2.3 to 2.5 in SLVT against 2.6 to
+# 2.7 in LVT, from the kit's tables with both edges and the derates). The hold buffers that global
+# routing put before those pins are mostly RVT, which costs more setup for their hold: each
+# endpoint's own buffers may also go to SLVT (or to RVT, for a little hold). The options are tried
+# in the functional session at SS, TT and FF on the extracted parasitics, and each endpoint takes
+# the one with the largest lesser margin, with setup kept above its margin (hold_choose.tcl).
+set hold_eco_cells {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set hold_eco_corners {ss tt ff}
+set hold_eco_hold_margin 2
+set hold_eco_setup_margin 2
+# endpoints within this much of a hold miss in either mode are read from the sessions
+set hold_eco_window 10
+# scan_clk's input buffer drove its 27 fF at 83 ps of slew in run top_route_6, and every register's
+# and partition pin's shift-mode arrival took that path, derated both ways: a BUFx6f in SLVT gave
+# the tensor write inputs 2.2 ps more hold at FF and the worst SS endpoint 3.0 ps, in a trial on
+# that run's sign-off database
+set scan_clock_input_cell BUFx6f_ASAP7_75t_SL
