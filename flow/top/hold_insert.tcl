@@ -84,16 +84,23 @@ dict for {name status} $statuses {
 }
 check_placement -verbose
 
-# the touched nets lose their wires and are routed again
+# every signal net loses its wires and is routed again on its guides, which global routing renews
+# for the touched nets. With only the touched nets' wires removed, the first attempt of run
+# top_route_7 kept 504 metal spacing violations on M1 and M2 through its second and third passes,
+# unchanged: the delay cells stand in the edge strips among the kept wires of their neighbours,
+# which the router did not move.
 set destroyed 0
-foreach net [lsort -unique $touched] {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "hold_insert: wires of $destroyed nets removed"
+puts "hold_insert: [llength [lsort -unique $touched]] nets touched, wires of $destroyed nets removed"
 global_route -end_incremental -congestion_report_file $reports/hold_eco_congestion.rpt
 global_connect
 
