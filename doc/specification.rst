@@ -674,7 +674,11 @@ partition clocked 10 ps after the top's registers, the tensor control inputs mis
 setup by up to 25.6 ps while keeping 17 to 33 ps of hold at FF. The top's tree now
 clocks each partition 32 ps after the mean of the top's registers (averaged over SS
 and FF), which moves that hold margin into setup, and the tensor write inputs take
-their hold delay out of their own setup. The project's flat timing run of the whole macro checks it, with
+their hold delay out of their own setup: the hold ECO on the routed top
+(``flow/top/hold_choose.tcl``) puts an SLVT delay cell before each partition pin near a
+hold miss, sized at SS, TT and FF with the shift mode's lesser hold counted, and may take
+the pin's own buffers to SLVT, since a delay costs about twice as much setup at SS as it
+gives hold at FF. The project's flat timing run of the whole macro checks it, with
 the port budgets counted from the top's own registers as in sign-off.
 
 The partition's timing view (``flow/top/abstract.tcl``) is written from the routed

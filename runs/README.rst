@@ -163,6 +163,15 @@ the record's description.
      - 0
      - 0 after four passes
      - 81.5% of the top's rows
+   * - top_route_7
+     - top
+     - hold ECO on run top_route_6's routed database, GDS, whole sign-off run (not signed off; shift-mode hold missed)
+     - +0.5 ps (sign-off)
+     - 0 (sign-off)
+     - +0.2 ps in func, -3.2 ps in shift at FF; -4.9 ps in shift at SS (sign-off)
+     - 0
+     - 0 after six passes (all signal nets routed again)
+     - 81.6% of the top's rows
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of

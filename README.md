@@ -9,7 +9,7 @@ tiles between the partitions and the vector register file through a collector
 crossbar and a transposer, tracks the ownership of the 24 tiles in a hazard
 scoreboard, and has an APB register block.
 
-![Top level after detailed routing](runs/top_route_6.png)
+![Top level after detailed routing](runs/top_route_7.png)
 
 ## Status
 
@@ -18,23 +18,23 @@ synthesis with its core sized from the measured growth, and its whole sign-off r
 ends in `SIGNOFF PASS` at 51.8% utilization (run partition_route_4), also at the
 release bars (run partition_release_1). The top level is routed to GDS on that
 partition, with the partition's GDS merged in; it is not signed off, so the macro is
-not signed off and release 1.0 has not been made. Run top_route_5 had the whole
-sign-off run: outline (67,615 um2 against 68,000), routing, drc, lvs, IR, clock slew
-and port skew met, and functional setup missed by 25.6 ps at SS on the tensor inputs.
-Sign-off counts those inputs from a top register derated late against the partition
-pin derated early, so the top's clock tree takes about 30 ps of setup and 20 ps of hold
-from the window that the partition closed alone. Run top_route_6 clocks the partitions
-32 ps after the top's mean: sign-off's timing checks now meet setup (+7.1 ps) and the
-transition limits, and miss hold at FF by 14.9 ps in func and 19.8 ps in shift on the
-tensor write inputs, worst on partition 4. Its drc, lvs, IR and function checks were not
-run. Every miss stands in `signoff/pending`. The figures below come from the runs named
-in the table and recorded in `runs/`, and the hand-off views in
-`build/handoff_top_route_5` were built by `scripts/handoff.sh` from run top_route_5.
+not signed off and release 1.0 has not been made. Sign-off counts each tensor input
+from a top register derated late against the partition pin derated early, so the top's
+clock tree takes about 30 ps of setup and 20 ps of hold from the window that the
+partition closed alone. Run top_route_6 clocks the partitions 32 ps after the top's
+mean, and run top_route_7 adds the hold ECO on its routed database: a delay cell in
+SLVT before each endpoint near a hold miss, chosen in both modes at SS, TT and FF. On
+run top_route_7, sign-off meets functional setup (+0.5 ps at SS) and hold (+0.2 ps at
+FF), and misses shift-mode hold by 3.2 ps at FF on 53 tensor write inputs of partition
+4 and by 4.9 ps at SS on one scan input of a reset synchronizer. RESULTS_LINE Every miss
+stands in `signoff/pending`. The figures below come from the runs named in the table and
+recorded in `runs/`, and the hand-off views in `build/handoff_top_route_5` were built by
+`scripts/handoff.sh` from run top_route_5.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +7.6 ps, hold +4.3 ps (sign-off) | partition_route_4 |
-| Core clock, top, routed | 943 ps at SS, hold at FF | WNS +7.1 ps; hold -14.9 ps in func and -19.8 ps in shift at FF (sign-off's timing checks) | top_route_6 |
+| Core clock, top, routed | 943 ps at SS, hold at FF | WNS +0.5 ps; hold +0.2 ps in func at FF, -3.2 ps in shift at FF (53 endpoints) and -4.9 ps at SS (1) | top_route_7 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
@@ -74,7 +74,7 @@ result and is not committed.
 | `make views`, `make views LEVEL=cleburne_arf` | the hand-off views of the partition or the macro (GDS, LEF, Liberty, netlist, SPEF) |
 | `make handoff` | every hand-off view of both levels, gathered in `build/handoff` with its manifest, after `make signoff` |
 | `make top-place` | the top level through placement, with the partition's views |
-| `make top-tree`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-finish`, `make top-gds` | the top level from its tree (then the shift-mode session that balances `scan_clk` and repairs hold there) to its GDS, each stage from the one before |
+| `make top-tree`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-hold`, `make top-finish`, `make top-gds` | the top level from its tree (then the shift-mode session that balances `scan_clk` and repairs hold there) to its GDS, each stage from the one before; `top-hold` is the hold ECO with delay cells on the routed database |
 | `make checks` | the project's own checks beside sign-off (partition-level bench, four-state run, scan shift, flat timing, power windows by level and group, targets) |
 | `make model` | the Murphi models of the tile ownership protocol (outside CI) |
 
