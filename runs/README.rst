@@ -165,7 +165,7 @@ the record's description.
      - 81.5% of the top's rows
    * - top_route_7
      - top
-     - hold ECO on run top_route_6's routed database, GDS, whole sign-off run (not signed off; shift-mode hold missed)
+     - hold ECO on run top_route_6's routed database, GDS, whole sign-off run (SIGNOFF OPEN: only shift-mode hold missed)
      - +0.5 ps (sign-off)
      - 0 (sign-off)
      - +0.2 ps in func, -3.2 ps in shift at FF; -4.9 ps in shift at SS (sign-off)

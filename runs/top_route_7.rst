@@ -197,7 +197,36 @@ The worst slack of each mode and corner, from sign-off's reports of the timing r
      - -5.8 ps, 46 endpoints
      - -4.9 ps, 1 endpoint (a reset synchronizer's scan input)
 
-WHOLE_RUN
+The whole run on the same build (``--record``, 61 minutes beside other runs)::
+
+   PASS  lock, size, structure, design, equiv, bench, placement, coverage, crossings, grid,
+         parasitics, electrical, corners, macros, gatesim, rtl, power, mutants, routing,
+         ir, lvs, exceptions, clocks, constrained, sdc, drc, levels, goals
+   OPEN  slack        28 of 30 items passed (the same two misses)
+   SIGNOFF OPEN cleburne_arf (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: outline 67,615 um2 (goal 68,000), IR drop 1.00% on VDD and 1.15% on VSS
+(limit 2%), clock slew 57.2 ps at TT (limit 60), functional port skew 37.3 ps at SS (limit
+47.2), power 79.9 mW, wire length 293,854 um. ``--record`` renewed ``runs/signoff.csv``.
+
+Flat timing
+-----------
+
+``STAGE=signoff CHECK_FOLDER=build/checks/flat_timing/top_route_7 scripts/flat_timing.sh``
+on the whole run's final netlists and parasitics (commit d1c4fea)::
+
+   flat_timing func SS setup wns_ps -1.4 tns_ps -1.4 failing 1 of 80796 endpoints, stage signoff
+   flat_timing func FF hold wns_ps 0.0 tns_ps 0.0 failing 0 of 80796 endpoints, stage signoff
+   flat_timing func FF hold worst_slack_ps 0.4
+   flat_timing shift SS setup worst_slack_ps 4179.5
+   flat_timing shift FF hold wns_ps -3.0 tns_ps -46.9 failing 47 of 80799 endpoints, stage signoff
+   flat_timing FAIL: see build/checks/flat_timing/top_route_7
+
+The setup miss is one tensor input of partition 6 (``tc6_wr_data[10]`` into
+``u_partition6/wr_data_q[10]``), where sign-off's view-based run read +1.5 ps on that
+partition's tensor inputs; the shift hold misses are partition 4's write registers, as in
+sign-off (-3.2 ps on 53 pins). Flat func hold passes (+0.4 ps), where run top_route_5 read
+-1.1 ps.
 
 Diagnosis and next step
 -----------------------
@@ -220,5 +249,6 @@ chose the cells could not try it; the next round takes such endpoints in the shi
 session, where setup has microseconds to spare.
 
 The ECO rerouted every signal net, which took 1 h 37 min. Not run on this build: the
-hand-off folder (the macro's timing views were rebuilt, see below), the four-state and scan
-shift runs.
+hand-off folder, the four-state and scan shift runs, and the power windows and targets
+(their run had not ended when the session's landing time came); the macro's timing views
+were being written again when it ended.

@@ -26,7 +26,7 @@ mean, and run top_route_7 adds the hold ECO on its routed database: a delay cell
 SLVT before each endpoint near a hold miss, chosen in both modes at SS, TT and FF. On
 run top_route_7, sign-off meets functional setup (+0.5 ps at SS) and hold (+0.2 ps at
 FF), and misses shift-mode hold by 3.2 ps at FF on 53 tensor write inputs of partition
-4 and by 4.9 ps at SS on one scan input of a reset synchronizer. RESULTS_LINE Every miss
+4 and by 4.9 ps at SS on one scan input of a reset synchronizer. Its whole sign-off run ends in `SIGNOFF OPEN` with every other check passed, drc, lvs, IR, clocks and goals among them (run top_route_7); flat timing misses func setup by 1.4 ps on one partition 6 input and shift hold by 3.0 ps on partition 4. Every miss
 stands in `signoff/pending`. The figures below come from the runs named in the table and
 recorded in `runs/`, and the hand-off views in `build/handoff_top_route_5` were built by
 `scripts/handoff.sh` from run top_route_5.
@@ -40,8 +40,8 @@ recorded in `runs/`, and the hand-off views in `build/handoff_top_route_5` were 
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
 | Partition utilization | 52% +- 0.5 | 51.8% after routing | partition_route_4 |
 | Macro outline | 68,000 um2 at most | 67,615 um2 (358.8 x 188.5 um) | top_route_5 |
-| Clock slew at registers | 60 ps at TT | 57.2 ps | top_route_6 |
-| Port register skew | 47.2 ps | 37.9 ps at SS | top_route_6 |
+| Clock slew at registers | 60 ps at TT | 57.2 ps | top_route_7 |
+| Port register skew | 47.2 ps | 37.3 ps at SS | top_route_7 |
 | Channels between partitions | 12 um at most | 2.16 um | top_route_5 |
 | Spine height | 24.29 um derived minimum | 24.30 um | top_route_5 |
 | SLVT share | 35% of cells at most | 1.9% of the macro's cells (3,117 of 165,679) | checks_top_route_5 (make check-targets on the final netlists of top_route_5) |
@@ -49,7 +49,7 @@ recorded in `runs/`, and the hand-off views in `build/handoff_top_route_5` were 
 | Idle power | 15% of full load at most | 7.4% (5.75 of 78.19 mW at TT) | checks_top_route_5 (make power-windows on the final netlists and parasitics) |
 | Quarter-load power | 38% of full load at most | 25.1% (19.63 of 78.19 mW at TT) | checks_top_route_5 |
 | Static IR drop, partition | 0.4% at full load | 0.19% | partition_route_4 |
-| Static IR drop, top | 2.0% at full load | 0.98% on VDD, 1.15% on VSS | top_route_5 |
+| Static IR drop, top | 2.0% at full load | 1.00% on VDD, 1.15% on VSS | top_route_7 |
 | Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.46% on VDD, 1.68% on VSS (0.98% + 0.19%, 1.15% + 0.19%, times 1.25) | checks_top_route_5 |
 
 The power of each workload by level and group at TT, SS and FF, and the IR drop of each
