@@ -3,7 +3,8 @@ top_route_7: hold ECO with delay cells on the routed top of run top_route_6
 
 The routed database of run top_route_6 (``5_4_eco.odb``) taken through the new hold ECO
 stage (``flow/top/hold_table.tcl``, ``hold_choose.tcl`` and ``hold_insert.tcl``, make target
-``top-hold``) and then finish and GDS, on 8 threads. The ECO's three sessions were started by
+``top-hold``, commits 8fd1afe for the table and the choice and 551dff9 for the insertion and
+routing) and then finish and GDS, on 8 threads. The ECO's three sessions were started by
 hand with the make rule's environment, since the stage's settings file also feeds the earlier
 ECO stage, whose database they left as it was; finish and GDS ran from make with
 ``-o build/cleburne_arf/5_5_hold.odb``.
@@ -213,7 +214,7 @@ Flat timing
 -----------
 
 ``STAGE=signoff CHECK_FOLDER=build/checks/flat_timing/top_route_7 scripts/flat_timing.sh``
-on the whole run's final netlists and parasitics (commit d1c4fea)::
+on the whole run's final netlists and parasitics (commit 551dff9)::
 
    flat_timing func SS setup wns_ps -1.4 tns_ps -1.4 failing 1 of 80796 endpoints, stage signoff
    flat_timing func FF hold wns_ps 0.0 tns_ps 0.0 failing 0 of 80796 endpoints, stage signoff
