@@ -124,12 +124,19 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/eco.hash
 
 # the hold ECO: a shift-mode table, the delay cells chosen in the functional mode, and a session that
 # puts them on the routed database and routes their nets (flow/top/hold_*.tcl)
+# in passes (hold_eco_passes in flow/settings/cleburne_arf/finish.tcl); the last pass writes 5_5_hold.odb
 $(TOP_BUILD)/5_5_hold.odb: $(TOP_BUILD)/hold.hash
 	@mkdir -p $(TOP_LOGS)
-	$(TOP_ENV) $(OPENROAD) flow/top/hold_table.tcl > $(TOP_LOGS)/hold_table.log 2>&1 || { tail -n 20 $(TOP_LOGS)/hold_table.log; exit 1; }
-	$(TOP_ENV) $(OPENROAD) flow/top/hold_choose.tcl > $(TOP_LOGS)/hold_choose.log 2>&1 || { tail -n 20 $(TOP_LOGS)/hold_choose.log; exit 1; }
-	$(TOP_ENV) $(OPENROAD) flow/top/hold_insert.tcl > $(TOP_LOGS)/hold_insert.log 2>&1 || { tail -n 20 $(TOP_LOGS)/hold_insert.log; exit 1; }
-	@cat $(TOP_BUILD)/reports/hold_eco_summary.txt $(TOP_BUILD)/reports/hold_eco_route.txt
+	rm -f $@
+	pass=1; while [ ! -f $@ ]; do \
+	  [ $$pass -le 9 ] || { echo "hold ECO: no pass wrote $@"; exit 1; }; \
+	  for session in table choose insert; do \
+	    log=$(TOP_LOGS)/hold_$${session}_p$$pass.log; \
+	    HOLD_PASS=$$pass $(TOP_ENV) $(OPENROAD) flow/top/hold_$$session.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  done; \
+	  cat $(TOP_BUILD)/reports/hold_eco_summary_p$$pass.txt $(TOP_BUILD)/reports/hold_eco_route_p$$pass.txt; \
+	  pass=$$((pass + 1)); \
+	done
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/finish.hash
 	@mkdir -p $(TOP_LOGS)

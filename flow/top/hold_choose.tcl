@@ -1,17 +1,18 @@
-# hold ECO, second session: the delay cells, chosen in the functional mode
+# hold ECO, second session of a pass: the delay cells, chosen in the functional mode
 # Each endpoint near a hold miss in either mode gets a delay cell right before it. The cells are
 # tried here one by one on the extracted parasitics at SS, TT and FF, and the choices are written
-# out for the session on the routed database (hold_insert.tcl).
+# out for the session on the routed database (hold_insert.tcl). Where an earlier pass put a delay
+# cell before the endpoint, this pass tries the other delay cells in its place.
 source flow/common.tcl
 set repair_corners $hold_eco_corners
 source flow/top/corners.tcl
 source flow/top/hold_common.tcl
-read_db $out/5_4_eco.odb
+read_db [hold_input_db]
 set block [ord::get_db_block]
 set reports $out/reports
 set_layers
 foreach corner $repair_corners {
-  read_spef -corner $corner $out/hold_eco.spef
+  read_spef -corner $corner [hold_file $out spef spef]
 }
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -20,7 +21,13 @@ set setup_before [sta::worst_slack -max]
 
 # endpoints
 # the shift-mode table from hold_table.tcl, and the functional endpoints near a miss
-set shift_hold [read_hold_table $out/reports/hold_eco_shift.txt 1]
+set shift_hold [read_hold_table [hold_file $out/reports shift] 1]
+# the shift-only scan inputs, whose cells the shift session chose
+set shift_cells {}
+foreach line [read_lines [hold_file $out shift_cells]] {
+  set fields [split $line " "]
+  dict set shift_cells [join [lrange $fields 0 end-3] " "] [lrange $fields end-2 end]
+}
 set func_hold {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_eco_window -group_path_count 1000000 -endpoint_path_count 1] {
   dict set func_hold [get_full_name [get_property $path endpoint]] [get_property $path slack]
@@ -45,18 +52,8 @@ proc endpoint_slacks {pin} {
   return [list $hold $setup]
 }
 
-# a delay cell's removal: the endpoint goes back on the net that it came from
-proc remove_delay_cell {inst pin_iterm} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  $pin_iterm disconnect
-  $pin_iterm connect $input
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
 # the buffers that lead to an endpoint and to nothing else, nearest first: their threshold voltage
-# changes only this endpoint's paths
+# changes only this endpoint's paths. An earlier pass's delay cell counts among them.
 proc endpoint_chain {iterm} {
   set chain {}
   for {set depth 0} {$depth < 4} {incr depth} {
@@ -76,7 +73,7 @@ proc endpoint_chain {iterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|HB)[^_]*_ASAP7_75t_(R|L|SL)$} $master] || [string match hold_eco* [$inst getName]]} {
+    if {![regexp {^(BUF|HB)[^_]*_ASAP7_75t_(R|L|SL)$} $master]} {
       break
     }
     lappend chain $inst
@@ -99,7 +96,22 @@ proc set_chain {chain masters vt} {
   }
 }
 
-set dbu [$block getDbUnitsPerMicron]
+# the option with the largest lesser margin, of those that keep setup at the floor
+proc best_option {options target floor} {
+  set best [lindex $options 0]
+  lassign $best config cell extra hold setup
+  set best_score [expr {min($hold - $target, $setup - $::hold_eco_setup_margin)}]
+  foreach option $options {
+    lassign $option config cell extra hold setup
+    set score [expr {min($hold - $target, $setup - $::hold_eco_setup_margin)}]
+    if {$setup >= $floor && $score > $best_score} {
+      set best $option
+      set best_score $score
+    }
+  }
+  return $best
+}
+
 set choices {}
 set swaps {}
 set details {}
@@ -112,6 +124,10 @@ foreach name $names {
   if {$pin eq "" || $pin eq "NULL" || [$pin is_top_level_port]} {
     # a port: the ECO places cells on instance pins only
     lappend unplaced "$name port, not an instance pin"
+    continue
+  }
+  if {[dict exists $shift_cells $name]} {
+    lappend choices [concat [list $name] [dict get $shift_cells $name]]
     continue
   }
   set slacks [endpoint_slacks $pin]
@@ -128,99 +144,156 @@ foreach name $names {
   if {$hold >= $target} {
     continue
   }
-  # options: the buffers before the endpoint as they are, in SLVT (less setup lost for the hold
-  # that a delay cell adds) or in RVT (a little hold for much setup), each with no delay cell or
-  # with each delay cell in order of delay. Setup may not fall below its margin, or below where it
-  # was; of the rest, the option with the largest lesser margin is taken.
+  # options: the buffers before the endpoint as they are, or all in one threshold voltage of the
+  # pass's list (SLVT loses less setup for the hold that a delay cell adds, LVT and RVT give a little
+  # hold for more setup), each with no delay cell or with each delay cell in order of delay. Setup
+  # may not fall below the pass's floor, or below where it was; of the rest, the option with the
+  # largest lesser margin is taken.
   set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-  }
+  lassign [pin_location $iterm] x y
   set chain [endpoint_chain $iterm]
-  set masters {}
-  foreach inst $chain {
-    lappend masters [[$inst getMaster] getName]
+  # an earlier pass's delay cell right before the endpoint is the one whose master this pass
+  # chooses; the buffers before it keep their part
+  set inst ""
+  set inst_master none
+  if {[llength $chain] && [string match hold_eco* [[lindex $chain 0] getName]]} {
+    set inst [lindex $chain 0]
+    set inst_master [[$inst getMaster] getName]
+    set chain [lrange $chain 1 end]
   }
-  set floor [expr {min($hold_eco_setup_margin, $setup)}]
+  set masters {}
+  foreach chain_inst $chain {
+    lappend masters [[$chain_inst getMaster] getName]
+  }
+  set floor [expr {min([lindex $hold_eco_setup_floors [expr {$hold_pass - 1}]], $setup)}]
   set configs asis
   if {[llength $chain]} {
-    lappend configs SL R
+    lappend configs {*}[lindex $hold_eco_chain_configs [expr {$hold_pass - 1}]]
   }
-  set options [list [list asis none $hold $setup]]
-  foreach config [lrange $configs 1 end] {
-    set_chain $chain $masters $config
-    lassign [endpoint_slacks $pin] new_hold new_setup
-    lappend options [list $config none $new_hold $new_setup]
+  set options [list [list asis $inst_master none $hold $setup]]
+  if {$inst eq ""} {
+    foreach config [lrange $configs 1 end] {
+      set_chain $chain $masters $config
+      lappend options [concat [list $config none none] [endpoint_slacks $pin]]
+    }
+    set_chain $chain $masters asis
+    set inst [insert_delay_cell $pin [lindex $hold_eco_cells 0] $x $y]
   }
-  insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $hold_eco_cells 0]] 0] -load_pins $pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name hold_eco -net_name hold_eco_net
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match hold_eco* [[$driver getInst] getName]]} {
-    error "$name is not driven by the inserted delay cell"
-  }
-  set inst [$driver getInst]
   foreach config $configs {
     set_chain $chain $masters $config
     foreach cell $hold_eco_cells {
+      if {$config eq "asis" && $cell eq $inst_master} {
+        continue
+      }
       $inst swapMaster [[ord::get_db] findMaster $cell]
       lassign [endpoint_slacks $pin] new_hold new_setup
-      lappend options [list $config $cell $new_hold $new_setup]
+      lappend options [list $config $cell none $new_hold $new_setup]
       # a larger cell only costs more setup
       if {$new_setup < $floor || $new_hold >= $target} {
         break
       }
     }
   }
-  set best [lindex $options 0]
-  set best_score [expr {min($hold - $target, $setup - $hold_eco_setup_margin)}]
-  foreach option $options {
-    lassign $option config cell new_hold new_setup
-    set score [expr {min($new_hold - $target, $new_setup - $hold_eco_setup_margin)}]
-    if {$new_setup >= $floor && $score > $best_score} {
-      set best $option
-      set best_score $score
+  lassign [best_option $options $target $floor] config cell extra new_hold new_setup
+
+  # finer steps where no option meets both margins: the delay cell in LVT, or a second delay cell
+  # between it and the endpoint
+  set extra_inst ""
+  if {[lindex $hold_eco_fine_search [expr {$hold_pass - 1}]] \
+      && ($new_hold < $target || $new_setup < $hold_eco_setup_margin)} {
+    foreach config $configs {
+      set_chain $chain $masters $config
+      foreach cell $hold_eco_fine_cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        lassign [endpoint_slacks $pin] new_hold new_setup
+        lappend options [list $config $cell none $new_hold $new_setup]
+        if {$new_setup < $floor || $new_hold >= $target} {
+          break
+        }
+      }
+    }
+    set extra_inst [insert_delay_cell $pin [lindex $hold_eco_extra_cells 0] $x $y]
+    foreach config $configs {
+      set_chain $chain $masters $config
+      foreach cell $hold_eco_cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set first 1
+        foreach extra $hold_eco_extra_cells {
+          $extra_inst swapMaster [[ord::get_db] findMaster $extra]
+          lassign [endpoint_slacks $pin] new_hold new_setup
+          lappend options [list $config $cell $extra $new_hold $new_setup]
+          set done [expr {$new_setup < $floor || $new_hold >= $target}]
+          if {$first} {
+            set first_done $done
+            set first 0
+          }
+          if {$done} {
+            break
+          }
+        }
+        # a larger first cell with the smallest second one already goes past
+        if {$first_done} {
+          break
+        }
+      }
+    }
+    lassign [best_option $options $target $floor] config cell extra new_hold new_setup
+  }
+
+  # the option taken
+  set_chain $chain $masters $config
+  if {$extra_inst ne ""} {
+    if {$extra eq "none"} {
+      remove_delay_cell $extra_inst $iterm
+    } else {
+      $extra_inst swapMaster [[ord::get_db] findMaster $extra]
     }
   }
-  lassign $best config cell new_hold new_setup
-  set_chain $chain $masters $config
   if {$cell eq "none"} {
     remove_delay_cell $inst $iterm
-  } else {
+  } elseif {$inst_master eq "none"} {
     $inst swapMaster [[ord::get_db] findMaster $cell]
-    lappend choices [list $name $cell [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lappend choices [list $name $cell $x $y]
+  } else {
+    # the earlier pass's cell takes its new master, which hold_insert.tcl places again if it is wider
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    if {$cell ne $inst_master} {
+      lappend swaps [list [$inst getName] $cell]
+    }
+  }
+  # a second cell goes in after the first, nearer the endpoint
+  if {$extra ne "none"} {
+    lappend choices [list $name $extra $x $y]
   }
   foreach chain_inst $chain master $masters {
     if {[[$chain_inst getMaster] getName] ne $master} {
       lappend swaps [list [$chain_inst getName] [[$chain_inst getMaster] getName]]
     }
   }
+  set before [expr {min($hold - $target, $setup - $hold_eco_setup_margin)}]
   if {$new_hold >= $target && $new_setup >= $hold_eco_setup_margin} {
     incr met
-  } elseif {$best_score > min($hold - $target, $setup - $hold_eco_setup_margin)} {
+  } elseif {min($new_hold - $target, $new_setup - $hold_eco_setup_margin) > $before} {
     incr partial
   } else {
     incr skipped
   }
-  lappend details [format "%s hold %.1f setup %.1f target %.1f -> %s %s hold %.1f setup %.1f" \
-    $name $hold $setup $target $config $cell $new_hold $new_setup]
+  lappend details [format "%s hold %.1f setup %.1f target %.1f -> %s %s %s hold %.1f setup %.1f" \
+    $name $hold $setup $target $config $cell $extra $new_hold $new_setup]
 }
 
 # threshold voltage swaps on the buffers before the endpoints, one line each: cell, master
-set handle [open $out/hold_eco_swaps.txt w]
+set handle [open [hold_file $out swaps] w]
 foreach swap $swaps {
   puts $handle [join $swap " "]
 }
 close $handle
-set handle [open $reports/hold_eco_endpoints.txt w]
+set handle [open [hold_file $reports endpoints] w]
 puts $handle [join $details \n]
 close $handle
 
 # choices, one line each: endpoint, cell, location
-set handle [open $out/hold_eco_cells.txt w]
+set handle [open [hold_file $out cells] w]
 foreach choice $choices {
   puts $handle [join $choice " "]
 }
@@ -228,9 +301,11 @@ close $handle
 
 set hold_after [sta::worst_slack -min]
 set setup_after [sta::worst_slack -max]
-set handle [open $out/reports/hold_eco_summary.txt w]
+set handle [open [hold_file $reports summary] w]
 puts $handle "endpoints_read [llength $names]"
+puts $handle "pass $hold_pass"
 puts $handle "delay_cells [llength $choices]"
+puts $handle "shift_only_cells [dict size $shift_cells]"
 puts $handle "buffer_swaps [llength $swaps]"
 puts $handle "endpoints_met $met"
 puts $handle "endpoints_partial $partial"

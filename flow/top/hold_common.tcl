@@ -1,5 +1,70 @@
 # shared by the hold ECO's sessions (hold_table.tcl, hold_choose.tcl, hold_insert.tcl)
 
+# The ECO runs in passes (hold_eco_passes in the stage's settings), each of the three sessions once
+# a pass; HOLD_PASS names the pass. A pass reads the database that the one before it wrote and
+# measures again, on its own extraction, so that its choices start from the cells already in.
+if {![info exists ::env(HOLD_PASS)] || ![string is integer -strict $::env(HOLD_PASS)] \
+    || $::env(HOLD_PASS) < 1 || $::env(HOLD_PASS) > $hold_eco_passes} {
+  error "HOLD_PASS must name a pass from 1 to $hold_eco_passes"
+}
+set hold_pass $::env(HOLD_PASS)
+
+# the database that this pass starts from, and the checkpoint that it writes: the last pass writes
+# the stage's own
+proc hold_input_db {} {
+  if {$::hold_pass == 1} {
+    return $::out/5_4_eco.odb
+  }
+  return $::out/5_5_hold_pass[expr {$::hold_pass - 1}].odb
+}
+proc hold_checkpoint {} {
+  if {$::hold_pass == $::hold_eco_passes} {
+    return 5_5_hold
+  }
+  return 5_5_hold_pass$::hold_pass
+}
+
+# a file of this pass: FOLDER/hold_eco_NAME_pPASS.EXTENSION
+proc hold_file {folder name {extension txt}} {
+  return $folder/hold_eco_${name}_p$::hold_pass.$extension
+}
+
+# a delay cell's removal: the endpoint goes back on the net that it came from
+proc remove_delay_cell {inst pin_iterm} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  $pin_iterm disconnect
+  $pin_iterm connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# a delay cell of the first master in the list before the endpoint pin, at the pin, as the sessions
+# try it and as the routed database takes it
+proc insert_delay_cell {pin cell x y} {
+  set iterm [sta::sta_to_db_pin $pin]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin -location [list $x $y] \
+    -buffer_name hold_eco -net_name hold_eco_net
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match hold_eco* [[$driver getInst] getName]] \
+      || [[$driver getInst] getMaster] ne [[ord::get_db] findMaster $cell]} {
+    error "[get_full_name $pin] is not driven by the inserted $cell"
+  }
+  return [$driver getInst]
+}
+
+# the location of an endpoint pin in microns
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # the buffer that scan_clk's port drives
 proc scan_clock_input_buffer {} {
   set bterm [[ord::get_db_block] findBTerm scan_clk]

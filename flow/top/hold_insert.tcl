@@ -1,11 +1,11 @@
-# hold ECO, third session: the delay cells on the routed database
+# hold ECO, third session of a pass: the delay cells on the routed database
 # The cells that hold_choose.tcl chose go in at their endpoints, and scan_clk's input buffer takes
-# its larger cell. Only those move in legalization; their nets are routed again, globally and then
-# in detail, while every other wire stays.
+# its larger cell. Only those, and an earlier pass's delay cells that took a wider master, move in
+# legalization; then every signal net is routed again (below).
 source flow/common.tcl
 load_kit
 source flow/top/hold_common.tcl
-read_db $out/5_4_eco.odb
+read_db [hold_input_db]
 set block [ord::get_db_block]
 set_layers
 set_routing_layers -clock $clock_layers
@@ -40,38 +40,48 @@ foreach iterm [$buffer getITerms] {
   }
 }
 
-# threshold voltage swaps on the buffers before the endpoints, which keep their footprints
+# threshold voltage swaps on the buffers before the endpoints, which keep their footprints, and an
+# earlier pass's delay cells that take another delay cell, which are placed again if it is wider
 set swapped 0
-foreach line [read_lines $out/hold_eco_swaps.txt] {
+set resized 0
+foreach line [read_lines [hold_file $out swaps]] {
   set split [string last " " $line]
   set inst [$block findInst [string range $line 0 [expr {$split - 1}]]]
   set replacement [[ord::get_db] findMaster [string range $line [expr {$split + 1}] end]]
-  if {$inst eq "NULL" || $replacement eq "NULL" || [$replacement getWidth] != [[$inst getMaster] getWidth]} {
-    error "hold_eco_swaps.txt: cannot make '$line'"
+  if {$inst eq "NULL" || $replacement eq "NULL"} {
+    error "[hold_file $out swaps]: cannot make '$line'"
+  }
+  set width [[$inst getMaster] getWidth]
+  if {[$replacement getWidth] != $width && ![string match hold_eco* [$inst getName]]} {
+    error "[hold_file $out swaps]: '$line' changes the footprint of a cell that is no delay cell"
   }
   $inst swapMaster $replacement
+  if {[$replacement getWidth] > $width} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lappend touched [$iterm getNet]
+    }
+  }
   incr swapped
 }
-puts "hold_insert: $swapped buffers change threshold voltage"
+puts "hold_insert: $swapped cells change master, $resized of them to a wider one"
 
 # delay cells
 set count 0
-foreach line [read_lines $out/hold_eco_cells.txt] {
+foreach line [read_lines [hold_file $out cells]] {
   set fields [split $line " "]
   set name [join [lrange $fields 0 end-3] " "]
   lassign [lrange $fields end-2 end] cell x y
   set pin [sta::find_pin $name]
   if {$pin eq "" || $pin eq "NULL"} {
-    error "hold_eco_cells.txt names $name, which is no pin"
+    error "[hold_file $out cells] names $name, which is no pin"
   }
   set iterm [sta::sta_to_db_pin $pin]
   lappend touched [$iterm getNet]
-  insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin -location [list $x $y] \
-    -buffer_name hold_eco -net_name hold_eco_net
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] getMaster] ne [[ord::get_db] findMaster $cell]} {
-    error "no $cell drives $name after insertion"
-  }
+  insert_delay_cell $pin $cell $x $y
   lappend touched [$iterm getNet]
   incr count
 }
@@ -101,20 +111,22 @@ foreach net [$block getNets] {
   }
 }
 puts "hold_insert: [llength [lsort -unique $touched]] nets touched, wires of $destroyed nets removed"
-global_route -end_incremental -congestion_report_file $reports/hold_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file [hold_file $reports congestion rpt]
 global_connect
 
-detailed_route -output_drc $reports/hold_eco_drc.rpt -output_maze $out/hold_eco_maze.log \
+detailed_route -output_drc [hold_file $reports drc rpt] -output_maze [hold_file $out maze log] \
   -droute_end_iter $route_iterations -drc_report_iter_step 4 -verbose 1
 set violations [detailed_route_num_drvs]
-check_antennas -report_file $reports/hold_eco_antennas.txt
+check_antennas -report_file [hold_file $reports antennas]
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
-set handle [open $reports/hold_eco_route.txt w]
+set handle [open [hold_file $reports route] w]
+puts $handle "pass $hold_pass"
 puts $handle "delay_cells $count"
-puts $handle "buffer_swaps $swapped"
+puts $handle "cell_swaps $swapped"
+puts $handle "cells_widened $resized"
 puts $handle "router_violations $violations"
 close $handle
 puts "hold_insert: router_violations $violations"
-write_checkpoint 5_5_hold
+write_checkpoint [hold_checkpoint]

@@ -17,6 +17,26 @@ set eco_hold_margin 3
 # in the functional session at SS, TT and FF on the extracted parasitics, and each endpoint takes
 # the one with the largest lesser margin, with setup kept above its margin (hold_choose.tcl).
 set hold_eco_cells {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+# Two passes. After the first, run top_route_7 met functional hold and setup in sign-off, but
+# missed shift-mode hold by up to 3.2 ps at FF on 53 of partition 4's tensor write inputs: sign-off
+# read their shift hold 3.4 ps below their functional hold, where the first pass's shift table
+# (taken before its cells went in) had allowed less, and the first pass kept setup at its margin.
+# Most of those pins had 10 to 14 ps of setup at SS left over, and a few only 2.5 to 4.7 ps. The
+# second pass measures both modes again on the first pass's database, may put another delay cell
+# in place of the first pass's one, tries the buffers before it in LVT as well, and may let setup
+# fall to its floor of 0 ps so that a pin with little room shares it between setup and hold (per
+# pass: the setup floor, and the threshold voltages tried on the buffers)
+set hold_eco_passes 2
+set hold_eco_setup_floors {2 0}
+set hold_eco_chain_configs {{SL R} {SL L R}}
+# In a trial of the second pass on partition 4's worst pins, the step from one SLVT delay cell to
+# the next moved hold at FF by 4 to 6 ps, more than the window of the pins with 3 to 5 ps of setup,
+# while an SLVT buffer before the pin with a smaller SLVT delay cell after it would have met both.
+# So where no option meets both margins, the second pass also tries the delay cell in LVT and a
+# second delay cell between it and the endpoint (per pass: whether these finer steps are tried)
+set hold_eco_fine_search {0 1}
+set hold_eco_fine_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+set hold_eco_extra_cells {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
 set hold_eco_corners {ss tt ff}
 set hold_eco_hold_margin 2
 set hold_eco_setup_margin 2
