@@ -992,9 +992,9 @@ project adds scripts for a scan shift simulation through each chain, a short
 four-state simulation in which no control output is unknown after reset, flat timing
 of the macro across its hierarchy, and the targets that sign-off does not measure.
 
-Three mutants of the sign-off mutants check survive every run, and each is listed as a
-miss. They touch only clock-gate enables and change nothing at the macro's ports, which
-is all the testbench may observe.
+Three mutants of the sign-off mutants check survive every run, and sign-off lists each
+as a survivor. They touch only clock-gate enables and change nothing at the macro's
+ports, which is all the testbench may observe.
 
 .. list-table::
    :header-rows: 1
@@ -1003,30 +1003,83 @@ is all the testbench may observe.
      - Why no port shows it
    * - ``sb_busy`` term from the scoreboard's tile collector into the partition gate
        enable (top), or the tile collector reading another tile's state (run
-       top_route_5)
+       top_route_5, and in run top_route_7 the loading term of tile 17 reading tile 16)
      - every register under the gate that loads a value used later is also enabled by
        ``sb_owned``, a collector valid or the reset
-   * - ``|rd_sel_q`` term of the partition gate enable stuck at 0 (top)
+   * - ``|rd_sel_q`` term of the partition gate enable stuck at 0 (top, in
+       ``u_partition0``)
      - the registered write data is used only while a tile is owned, and ``sb_owned``
        opened the gate the cycle before
-   * - ``col_rd_valid_q`` stuck at 1 in the result gate enable (partition)
+   * - ``col_rd_valid_q`` stuck at 1 (partition)
      - ``col_rd_data`` then changes between reads at the partition's pins, but the
        column's return register loads it only in the cycle after a read, when both
        values agree
 
 Each reason was checked with a cycle-by-cycle equivalence run of the gated logic outside
-the repository, at reduced width for the second. The project's partition-level bench
-(``tb/arf_partition_tb.sv``, ``make partition-bench``, in CI) sees the third at the
-partition's own pins: with another tile owned, so that the partition's clock runs, a
-row written again after a collector read must leave ``col_rd_data`` as it was until the
-next read. It fails on a copy of the RTL with the result gate held open
-(``tests/cases/partition_result_gate_open.patch``, in ``make check-cases``). The
-sign-off configuration does not run it, since its bench may observe only the macro's
-ports. The first two drop a term of an enable whose registers another term already opens
-whenever their values are later used, as the table says, so no bench sees them at any
-pin; they remain listed misses. Two further
-mutants of the partition (a gate enable stuck open) are proved equivalent by the check
-in some runs and listed as survivors in others, with the same bench and RTL.
+the repository, at reduced width for the second. The project sees all three in benches
+of its own, which the sign-off configuration does not run because its bench may
+observe only the macro's ports.
+
+The gating bench (``tb/arf_gating_tb.sv`` and ``tb/arf_gating_checker.sv``, ``make
+gating-bench``, in CI) runs the macro's RTL with a checker bound into each partition.
+Its traffic is a core reset with a tensor read in every cycle, tensor reads and writes
+of unowned rows in otherwise idle partitions, full-rate tensor traffic from the cycle of
+each grant up to and after the release, a load and a drain of every tile with gaps
+between the load words and read back-pressure, loads whose words come slowly, the
+collector beside tensor traffic, and a core reset in mid-drain, mid-load and
+mid-traffic. The checker rebuilds the registers of the gate table from the partition's
+pins and checks at each rising edge of ``clk``:
+
+- every gate of the table passes the edge exactly when one of its enable conditions
+  holds, so a dropped term and a spurious clock are both seen,
+- no register under a gate that stays closed has a new value to load, where
+  ``wr_data_q`` counts only for a write that the next cycle honours, since its value is
+  used only then,
+- ``rd_sel_q``, ``wr_sel_q`` and ``owned_q`` equal the pins registered with the core
+  reset.
+
+The bench itself checks that ``sb_busy`` and ``sb_owned`` of each partition are the
+decode of the tile states in the cycle before. It fails unless each enable condition of
+the partition gate was the only one in some cycle, except the collector valids at the
+pins, which always come with ``sb_busy``. A run covers about 1,250 cycles and takes
+about 30 s, nearly all of it building.
+
+.. list-table:: Survivors and the benches that see them
+   :header-rows: 1
+
+   * - Mutant
+     - What fails
+     - Case (``tests/cases``)
+   * - tile 17's loading term reads tile 16 (top)
+     - gating bench, ``sb_busy of partition 5 is 0`` while tile 17 loads
+     - ``gating_busy_wrong_tile.patch``
+   * - ``|rd_sel_q`` stuck at 0 (top)
+     - gating bench, ``partition gate stayed closed although rd_sel_q is set`` after a
+       read of an unowned row
+     - ``gating_read_select_term.patch``
+   * - ``col_rd_valid_q`` stuck at 1 (partition)
+     - gating bench, ``collector read result gate opened with no enable condition``,
+       and partition bench, ``col_rd_data`` changes while no read is requested
+     - ``gating_read_valid_stuck.patch``, ``partition_result_gate_open.patch``
+   * - ``rd_sel_q`` loads the pins during the core reset (partition, a survivor until
+       the ``reset_core`` run read in cycle *F*)
+     - testbench, ``reset_core`` run, and gating bench, ``rd_sel_q`` differs from the
+       pins and ``read result gate opened with no enable condition`` after the reset
+     - ``gating_read_select_reset.patch``
+
+Each case applies its patch to a copy of ``rtl/`` and must fail with the message above
+in ``make check-cases``. A patch in ``arf_partition.sv`` changes all eight partitions,
+where the mutant of the top changed only ``u_partition0``. The check of registers under
+a closed gate passes on the first two mutants, as the table of reasons predicts, so the
+first is seen only by the decode of ``sb_busy`` and the second only by the exact enable
+check.
+
+The partition-level bench (``tb/arf_partition_tb.sv``, ``make partition-bench``, in
+CI) sees the third at the partition's own pins: with another tile owned, so that the
+partition's clock runs, a row written again after a collector read must leave
+``col_rd_data`` as it was until the next read. Two further mutants of the partition (a
+gate enable stuck open) are proved equivalent by the check in some runs and listed as
+survivors in others, with the same bench and RTL.
 
 The APB side's wait in ``ACCESS_REQUEST`` for the previous acknowledge to fall, after
 an APB reset in a core register access, is reached by the ``reset_apb`` run but not

@@ -5,13 +5,17 @@
 CHECK_STAGE ?= signoff
 CHECK_CASES := build/checks/cases
 
-.PHONY: checks four-state-sim scan-shift-sim flat-timing power-windows check-targets check-cases partition-bench
+.PHONY: checks four-state-sim scan-shift-sim flat-timing power-windows check-targets check-cases partition-bench gating-bench
 
-checks: partition-bench four-state-sim scan-shift-sim flat-timing power-windows check-targets
+checks: partition-bench gating-bench four-state-sim scan-shift-sim flat-timing power-windows check-targets
 
 # the partition's collector result at its own pins, which the macro's ports do not show
 partition-bench:
 	scripts/partition_bench.sh
+
+# every partition's clock gates against the gate table, white-box in the macro's RTL
+gating-bench:
+	scripts/gating_bench.sh
 
 four-state-sim:
 	STAGE=rtl scripts/four_state_sim.sh
@@ -38,6 +42,15 @@ define expect_failure
 	@echo "case $(1): failed as it should"
 endef
 
+# a gating bench case runs the bench on a copy of the RTL with tests/cases/NAME.patch applied
+define gating_case
+	mkdir -p $(CHECK_CASES)/$(1) && cp -r rtl $(CHECK_CASES)/$(1)/
+	patch -s -d $(CHECK_CASES)/$(1) -p1 < tests/cases/$(1).patch
+	RTL_DIR=$(CHECK_CASES)/$(1)/rtl CHECK_FOLDER=$(CHECK_CASES)/$(1)/run \
+	  scripts/gating_bench.sh > $(CHECK_CASES)/$(1).log 2>&1 || true
+	$(call expect_failure,$(1),$(2))
+endef
+
 check-cases:
 	@rm -rf $(CHECK_CASES) && mkdir -p $(CHECK_CASES)/four_state $(CHECK_CASES)/constraints
 	cp -r rtl $(CHECK_CASES)/four_state/
@@ -50,6 +63,10 @@ check-cases:
 	RTL_DIR=$(CHECK_CASES)/partition_bench/rtl CHECK_FOLDER=$(CHECK_CASES)/partition_bench/run \
 	  scripts/partition_bench.sh > $(CHECK_CASES)/partition_bench.log 2>&1 || true
 	$(call expect_failure,partition_bench,"PARTITION_BENCH FAIL while no read is requested")
+	$(call gating_case,gating_busy_wrong_tile,"cycle [0-9]*: sb_busy of partition 5 is 0")
+	$(call gating_case,gating_read_select_term,"partition gate stayed closed although rd_sel_q is set")
+	$(call gating_case,gating_read_valid_stuck,"collector read result gate opened with no enable condition")
+	$(call gating_case,gating_read_select_reset,"cycle [0-9]*: read result gate opened with no enable condition")
 	tclsh tests/cases/break_scan_chain.tcl $$(scripts/stage_netlist.sh arf_partition $(CHECK_STAGE)) $(CHECK_CASES)/arf_partition.broken.v
 	NETLIST_OVERRIDE=$(CHECK_CASES)/arf_partition.broken.v STAGE=$(CHECK_STAGE) CHECK_FOLDER=$(CHECK_CASES)/scan \
 	  scripts/scan_shift_sim.sh > $(CHECK_CASES)/scan.log 2>&1 || true

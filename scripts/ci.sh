@@ -25,6 +25,7 @@ verdict() {
 
 function_lane() {
   step partition_bench make partition-bench
+  step gating_bench make gating-bench
   for level in cleburne_arf arf_partition; do
     step "function_$level" bash -c "signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/$level.function > $out/function_$level.out 2>&1; status=\$?; cat $out/function_$level.out; grep -q '^SIGNOFF PARTIAL' $out/function_$level.out && [ \$status -eq 0 ]"
   done
