@@ -74,8 +74,8 @@ result and is not committed.
 | `make views`, `make views LEVEL=cleburne_arf` | the hand-off views of the partition or the macro (GDS, LEF, Liberty, netlist, SPEF) |
 | `make handoff` | every hand-off view of both levels, gathered in `build/handoff` with its manifest, after `make signoff` |
 | `make top-place` | the top level through placement, with the partition's views |
-| `make top-tree`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-hold`, `make top-finish`, `make top-gds` | the top level from its tree (then the shift-mode session that balances `scan_clk` and repairs hold there) to its GDS, each stage from the one before; `top-hold` is the hold ECO with delay cells on the routed database |
-| `make checks` | the project's own checks beside sign-off (partition-level bench, four-state run, scan shift, flat timing, power windows by level and group, targets) |
+| `make top-tree`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-hold`, `make top-finish`, `make top-gds` | the top level from its tree (then the shift-mode session that balances `scan_clk` and repairs hold there) to its GDS, each stage from the one before; `top-hold` is the hold ECO with delay cells on the routed database, in two passes |
+| `make checks` | the project's own checks beside sign-off (partition-level bench, gating bench, four-state run, scan shift, flat timing, power windows by level and group, targets) |
 | `make model` | the Murphi models of the tile ownership protocol (outside CI) |
 
 ## Tools
