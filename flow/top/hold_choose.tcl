@@ -82,17 +82,11 @@ proc endpoint_chain {iterm} {
   return $chain
 }
 
-# the chain at one threshold voltage, where the footprint stays; 'asis' puts back the masters, and
-# 'size N MASTER' gives the chain's Nth buffer a narrower master
+# the chain at one threshold voltage, where the footprint stays; 'asis' puts back the masters
 proc set_chain {chain masters vt} {
-  foreach inst $chain master $masters index [lsearch -all $chain *] {
+  foreach inst $chain master $masters {
     set name $master
-    if {[lindex $vt 0] eq "size"} {
-      if {$index == [lindex $vt 1]} {
-        $inst swapMaster [[ord::get_db] findMaster [lindex $vt 2]]
-        continue
-      }
-    } elseif {$vt ne "asis"} {
+    if {$vt ne "asis"} {
       regsub {_(R|L|SL)$} $master _$vt name
     }
     set replacement [[ord::get_db] findMaster $name]
@@ -147,10 +141,7 @@ foreach name $names {
   if {[dict exists $shift_hold $name]} {
     set target [expr {$target + max(0.0, $hold - [dict get $shift_hold $name])}]
   }
-  # a pass that places no cell also takes endpoints short of setup, whose own buffers may trade
-  # hold for it
-  set place_cells [lindex $hold_eco_place_cells [expr {$hold_pass - 1}]]
-  if {$hold >= $target && ($place_cells || $setup >= $hold_eco_setup_margin)} {
+  if {$hold >= $target} {
     continue
   }
   # options: the buffers before the endpoint as they are, or all in one threshold voltage of the
@@ -186,18 +177,11 @@ foreach name $names {
       lappend options [concat [list $config none none] [endpoint_slacks $pin]]
     }
     set_chain $chain $masters asis
-    if {$place_cells} {
-      set inst [insert_delay_cell $pin [lindex $hold_eco_cells 0] $x $y]
-    }
+    set inst [insert_delay_cell $pin [lindex $hold_eco_cells 0] $x $y]
   }
-  # without placement, a delay cell may change its threshold voltage only
-  set slot_cells $hold_eco_cells
-  if {!$place_cells && $inst_master ne "none"} {
-    set slot_cells [lmap vt {SL L R} {regsub {_(R|L|SL)$} $inst_master _$vt}]
-  }
-  foreach config [expr {$inst eq "" ? {} : $configs}] {
+  foreach config $configs {
     set_chain $chain $masters $config
-    foreach cell $slot_cells {
+    foreach cell $hold_eco_cells {
       if {$config eq "asis" && $cell eq $inst_master} {
         continue
       }
@@ -215,7 +199,7 @@ foreach name $names {
   # finer steps where no option meets both margins: the delay cell in LVT, or a second delay cell
   # between it and the endpoint
   set extra_inst ""
-  if {$place_cells && [lindex $hold_eco_fine_search [expr {$hold_pass - 1}]] \
+  if {[lindex $hold_eco_fine_search [expr {$hold_pass - 1}]] \
       && ($new_hold < $target || $new_setup < $hold_eco_setup_margin)} {
     foreach config $configs {
       set_chain $chain $masters $config
@@ -256,29 +240,6 @@ foreach name $names {
     lassign [best_option $options $target $floor] config cell extra new_hold new_setup
   }
 
-  # a pass that places no cell may give a buffer before the endpoint a narrower master of the same
-  # threshold voltage, which stays where it is
-  if {!$place_cells} {
-    foreach chain_inst $chain master $masters index [lsearch -all $chain *] {
-      set width [[[ord::get_db] findMaster $master] getWidth]
-      regexp {_(R|L|SL)$} $master -> vt
-      foreach base $hold_eco_narrower_cells {
-        set candidate [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
-        if {$candidate eq "NULL" || [$candidate getName] eq $master || [$candidate getWidth] > $width} {
-          continue
-        }
-        set config [list size $index [$candidate getName]]
-        set_chain $chain $masters $config
-        if {$inst ne ""} {
-          $inst swapMaster [[ord::get_db] findMaster $inst_master]
-        }
-        lappend options [concat [list $config $inst_master none] [endpoint_slacks $pin]]
-      }
-    }
-    set_chain $chain $masters asis
-    lassign [best_option $options $target $floor] config cell extra new_hold new_setup
-  }
-
   # the option taken
   set_chain $chain $masters $config
   if {$extra_inst ne ""} {
@@ -289,9 +250,7 @@ foreach name $names {
     }
   }
   if {$cell eq "none"} {
-    if {$inst ne ""} {
-      remove_delay_cell $inst $iterm
-    }
+    remove_delay_cell $inst $iterm
   } elseif {$inst_master eq "none"} {
     $inst swapMaster [[ord::get_db] findMaster $cell]
     lappend choices [list $name $cell $x $y]

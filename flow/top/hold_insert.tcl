@@ -25,7 +25,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set touched {}
-set moved {}
 
 # scan_clk's input buffer
 set buffer [scan_clock_input_buffer]
@@ -33,20 +32,16 @@ set replacement [[ord::get_db] findMaster $scan_clock_input_cell]
 if {$replacement eq "NULL"} {
   error "no master $scan_clock_input_cell"
 }
-if {[$buffer getMaster] ne $replacement} {
-  $buffer swapMaster $replacement
-  $buffer setPlacementStatus PLACED
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-      lappend touched [$iterm getNet]
-      lappend moved [$iterm getNet]
-    }
+$buffer swapMaster $replacement
+$buffer setPlacementStatus PLACED
+foreach iterm [$buffer getITerms] {
+  if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+    lappend touched [$iterm getNet]
   }
 }
 
-# threshold voltage swaps on the buffers before the endpoints, which keep their footprints, an
-# earlier pass's delay cells that take another delay cell, which are placed again if it is wider,
-# and buffers that take a narrower master where they stand
+# threshold voltage swaps on the buffers before the endpoints, which keep their footprints, and an
+# earlier pass's delay cells that take another delay cell, which are placed again if it is wider
 set swapped 0
 set resized 0
 foreach line [read_lines [hold_file $out swaps]] {
@@ -57,8 +52,8 @@ foreach line [read_lines [hold_file $out swaps]] {
     error "[hold_file $out swaps]: cannot make '$line'"
   }
   set width [[$inst getMaster] getWidth]
-  if {[$replacement getWidth] > $width && ![string match hold_eco* [$inst getName]]} {
-    error "[hold_file $out swaps]: '$line' widens a cell that is no delay cell"
+  if {[$replacement getWidth] != $width && ![string match hold_eco* [$inst getName]]} {
+    error "[hold_file $out swaps]: '$line' changes the footprint of a cell that is no delay cell"
   }
   $inst swapMaster $replacement
   if {[$replacement getWidth] > $width} {
@@ -68,9 +63,6 @@ foreach line [read_lines [hold_file $out swaps]] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
       lappend touched [$iterm getNet]
-      if {[$replacement getWidth] != $width} {
-        lappend moved [$iterm getNet]
-      }
     }
   }
   incr swapped
@@ -107,14 +99,8 @@ check_placement -verbose
 # top_route_7 kept 504 metal spacing violations on M1 and M2 through its second and third passes,
 # unchanged: the delay cells stand in the edge strips among the kept wires of their neighbours,
 # which the router did not move.
-# A pass that placed and widened no cell only narrowed buffers where they stand, or changed threshold
-# voltages, which keep every pin: then only the nets whose pins moved are routed again.
-set nets [$block getNets]
-if {$count == 0 && $resized == 0} {
-  set nets [lsort -unique $moved]
-}
 set destroyed 0
-foreach net $nets {
+foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }

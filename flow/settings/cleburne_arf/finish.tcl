@@ -17,7 +17,7 @@ set eco_hold_margin 3
 # in the functional session at SS, TT and FF on the extracted parasitics, and each endpoint takes
 # the one with the largest lesser margin, with setup kept above its margin (hold_choose.tcl).
 set hold_eco_cells {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
-# Three passes. After the first, run top_route_7 met functional hold and setup in sign-off, but
+# Two passes. After the first, run top_route_7 met functional hold and setup in sign-off, but
 # missed shift-mode hold by up to 3.2 ps at FF on 53 of partition 4's tensor write inputs: sign-off
 # read their shift hold 3.4 ps below their functional hold, where the first pass's shift table
 # (taken before its cells went in) had allowed less, and the first pass kept setup at its margin.
@@ -26,25 +26,17 @@ set hold_eco_cells {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
 # in place of the first pass's one, tries the buffers before it in LVT as well, and may let setup
 # fall to its floor of 0 ps so that a pin with little room shares it between setup and hold (per
 # pass: the setup floor, and the threshold voltages tried on the buffers)
-set hold_eco_passes 3
-set hold_eco_setup_floors {2 0 0}
-set hold_eco_chain_configs {{SL R} {SL L R} {SL L R}}
+set hold_eco_passes 2
+set hold_eco_setup_floors {2 0}
+set hold_eco_chain_configs {{SL R} {SL L R}}
 # In a trial of the second pass on partition 4's worst pins, the step from one SLVT delay cell to
 # the next moved hold at FF by 4 to 6 ps, more than the window of the pins with 3 to 5 ps of setup,
 # while an SLVT buffer before the pin with a smaller SLVT delay cell after it would have met both.
 # So where no option meets both margins, the second pass also tries the delay cell in LVT and a
 # second delay cell between it and the endpoint (per pass: whether these finer steps are tried)
-set hold_eco_fine_search {0 1 0}
+set hold_eco_fine_search {0 1}
 set hold_eco_fine_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 set hold_eco_extra_cells {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
-# After the second pass, run top_route_8 missed setup at SS by 0.6 ps on three of partition 4's
-# write inputs, 2 ps below what the pass had read before its new nets were routed, with 3 to 5 ps
-# of shift hold left on each. A third pass places no cell, so its choices are read on routed nets:
-# it also takes endpoints short of setup, and may give the buffers before an endpoint a narrower
-# master of the same threshold voltage where they stand; only the nets of those buffers are routed
-# again (per pass: whether cells are placed)
-set hold_eco_place_cells {1 1 0}
-set hold_eco_narrower_cells {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5}
 set hold_eco_corners {ss tt ff}
 set hold_eco_hold_margin 2
 set hold_eco_setup_margin 2
