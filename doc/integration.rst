@@ -6,7 +6,7 @@ compute unit, a hard macro in ASAP7 at 1.06 GHz. It is placed once per compute u
 between the vector register file (VRF) on its west side and eight tensor cores, four
 along its north edge and four along its south edge. Tensor core *N* connects to the
 ``tcN_*`` ports, which lie on the edge next to hardened partition ``u_partitionN``. The
-outline is about twice as wide as it is tall: 358.8 x 188.5 um in run top_route_5. The
+outline is about twice as wide as it is tall: 358.8 x 188.5 um in run top_route_8. The
 LEF gives the outline of each build.
 
 The ports and their cycle timing are specified in *Cleburne-ARF interface*, and the
@@ -238,7 +238,11 @@ The LEF
 obstructs the whole outline on every layer that the macro uses. The partition's views
 follow the same rules; chip integration does not need them unless it times the macro
 flat (``scripts/flat_timing.sh`` shows how: each partition instance takes the
-partition's SPEF by ``read_spef -path``).
+partition's SPEF by ``read_spef -path``). The partition's arcs are written with 20 ps of
+transition at its clock pin and have no index over the clock's transition, while the top
+delivered 29 to 105 ps at SS in run top_route_7. In run top_route_8, flat timing read
+partition 6's write inputs 2.9 ps worse in setup than the view, and partition 4's 2.2 to
+2.3 ps better.
 
 Open items
 ----------

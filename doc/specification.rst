@@ -678,8 +678,13 @@ their hold delay out of their own setup: the hold ECO on the routed top
 (``flow/top/hold_choose.tcl``) puts an SLVT delay cell before each partition pin near a
 hold miss, sized at SS, TT and FF with the shift mode's lesser hold counted, and may take
 the pin's own buffers to SLVT, since a delay costs about twice as much setup at SS as it
-gives hold at FF. The project's flat timing run of the whole macro checks it, with
-the port budgets counted from the top's own registers as in sign-off.
+gives hold at FF. It runs in two passes. The second measures both modes again on the
+first pass's routed database, may replace the first pass's cell or add a second one
+after it, and lets a pin with little window share it between setup and shift hold down
+to a setup floor of 0 ps. Partition 4's write inputs have the least window: in run
+top_route_8 sign-off reads every hold check met and their setup 0.6 ps short on three of
+them. The project's flat timing run of the whole macro checks it, with the port budgets
+counted from the top's own registers as in sign-off.
 
 The partition's timing view (``flow/top/abstract.tcl``) is written from the routed
 partition at each corner in a session of its own, with 20 ps of transition at its clock
@@ -831,8 +836,8 @@ The top takes the larger share because its path from alternating bumps through M
 M8 is the long one, while a partition drops a few tenths of a percent from its
 pins. The M8 and M9 straps are sized from the top's share. Sign-off checks each level
 against its share, and the project's target script reports the sum scaled to 1.25
-times full load. Run top_route_5 reads 0.98% (VDD) and 1.15% (VSS) at the top and
-run partition_route_4 0.19% on both rails in the partition: 1.46% and 1.68% at 1.25
+times full load. Run top_route_8 reads 1.00% (VDD) and 1.15% (VSS) at the top and
+run partition_route_4 0.19% on both rails in the partition: 1.49% and 1.68% at 1.25
 times full load.
 
 Power plan
@@ -875,7 +880,7 @@ flops are free-running, and at the top only control flops are. The shares are
 counted from the synthesized netlists.
 
 The figures below come from the final netlists of both levels with sign-off's
-parasitics (run checks_top_route_5, on the layout of run top_route_5). Standard-cell
+parasitics (run checks_top_route_8, on the layout of run top_route_8). Standard-cell
 power is from the gate-level testbench run of each workload at TT, with SS and FF in
 parentheses. The clock tree is the clock gates and the tree's buffers, the array is the
 partitions' array flops.
@@ -891,26 +896,26 @@ partitions' array flops.
      - Partition rest
      - Macro
    * - full load
-     - 4.26
-     - 13.47
+     - 4.28
+     - 14.05
      - 15.42
      - 7.02
-     - 38.02
-     - 78.19 (66.81, 102.48)
+     - 38.01
+     - 78.78 (67.23, 103.25)
    * - quarter load
-     - 2.53
-     - 1.42
+     - 2.54
+     - 1.61
      - 5.25
      - 1.55
      - 8.87
-     - 19.63 (19.67, 25.47), 25.1%
+     - 19.83 (19.77, 25.74), 25.2%
    * - idle
-     - 2.53
-     - 0.44
+     - 2.54
+     - 0.43
      - 2.17
      - 0.07
      - 0.54
-     - 5.75 (8.39, 7.25), 7.4%
+     - 5.76 (8.34, 7.27), 7.3%
 
 Static IR drop is sign-off's own analysis over each workload's window. The partition is
 measured busy in its own window, and at the top each of the eight instances counts with

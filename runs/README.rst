@@ -172,6 +172,15 @@ the record's description.
      - 0
      - 0 after six passes (all signal nets routed again)
      - 81.6% of the top's rows
+   * - top_route_8
+     - top
+     - second pass of the hold ECO on run top_route_7's routed database, GDS, whole sign-off run (SIGNOFF OPEN: only func setup missed); a third pass stopped in routing
+     - -0.6 ps, 3 endpoints (sign-off)
+     - -0.8 ps (sign-off)
+     - +1.2 ps over both modes and all corners (sign-off)
+     - 0
+     - 0 after six passes (all signal nets routed again)
+     - 81.7% of the top's rows
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of

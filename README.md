@@ -9,7 +9,7 @@ tiles between the partitions and the vector register file through a collector
 crossbar and a transposer, tracks the ownership of the 24 tiles in a hazard
 scoreboard, and has an APB register block.
 
-![Top level after detailed routing](runs/top_route_7.png)
+![Top level after detailed routing](runs/top_route_8.png)
 
 ## Status
 
@@ -22,39 +22,41 @@ not signed off and release 1.0 has not been made. Sign-off counts each tensor in
 from a top register derated late against the partition pin derated early, so the top's
 clock tree takes about 30 ps of setup and 20 ps of hold from the window that the
 partition closed alone. Run top_route_6 clocks the partitions 32 ps after the top's
-mean, and run top_route_7 adds the hold ECO on its routed database: a delay cell in
-SLVT before each endpoint near a hold miss, chosen in both modes at SS, TT and FF. On
-run top_route_7, sign-off meets functional setup (+0.5 ps at SS) and hold (+0.2 ps at
-FF), and misses shift-mode hold by 3.2 ps at FF on 53 tensor write inputs of partition
-4 and by 4.9 ps at SS on one scan input of a reset synchronizer. Its whole sign-off run ends in `SIGNOFF OPEN` with every other check passed, drc, lvs, IR, clocks and goals among them (run top_route_7); flat timing misses func setup by 1.4 ps on one partition 6 input and shift hold by 3.0 ps on partition 4. Every miss
-stands in `signoff/pending`. The figures below come from the runs named in the table and
-recorded in `runs/`, and the hand-off views in `build/handoff_top_route_5` were built by
-`scripts/handoff.sh` from run top_route_5.
+mean, and the hold ECO on its routed database puts SLVT delay cells before the endpoints
+near a hold miss, chosen in both modes at SS, TT and FF, in two passes (runs top_route_7
+and top_route_8). On run top_route_8 every hold check of sign-off passes, shift mode's
+included, and functional setup misses by 0.6 ps at SS on three tensor write inputs of
+partition 4. Its whole sign-off run ends in `SIGNOFF OPEN` with every other check
+passed, drc, lvs, IR, clocks and goals among them (run top_route_8). Flat timing meets
+hold in both modes and misses func setup by 1.0 ps on three partition 6 inputs. Every
+miss stands in `signoff/pending`. The figures below come from the runs named in the
+table and recorded in `runs/`. The hand-off views in `build/handoff` are built by
+`scripts/handoff.sh` from run top_route_8.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +7.6 ps, hold +4.3 ps (sign-off) | partition_route_4 |
-| Core clock, top, routed | 943 ps at SS, hold at FF | WNS +0.5 ps; hold +0.2 ps in func at FF, -3.2 ps in shift at FF (53 endpoints) and -4.9 ps at SS (1) | top_route_7 |
+| Core clock, top, routed | 943 ps at SS, hold at FF | WNS -0.6 ps (3 endpoints); hold +1.2 ps, both modes | top_route_8 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
 | Partition utilization | 52% +- 0.5 | 51.8% after routing | partition_route_4 |
-| Macro outline | 68,000 um2 at most | 67,615 um2 (358.8 x 188.5 um) | top_route_5 |
-| Clock slew at registers | 60 ps at TT | 57.2 ps | top_route_7 |
-| Port register skew | 47.2 ps | 37.3 ps at SS | top_route_7 |
-| Channels between partitions | 12 um at most | 2.16 um | top_route_5 |
-| Spine height | 24.29 um derived minimum | 24.30 um | top_route_5 |
-| SLVT share | 35% of cells at most | 1.9% of the macro's cells (3,117 of 165,679) | checks_top_route_5 (make check-targets on the final netlists of top_route_5) |
-| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | checks_top_route_5 |
-| Idle power | 15% of full load at most | 7.4% (5.75 of 78.19 mW at TT) | checks_top_route_5 (make power-windows on the final netlists and parasitics) |
-| Quarter-load power | 38% of full load at most | 25.1% (19.63 of 78.19 mW at TT) | checks_top_route_5 |
+| Macro outline | 68,000 um2 at most | 67,615 um2 (358.8 x 188.5 um) | top_route_8 |
+| Clock slew at registers | 60 ps at TT | 57.4 ps | top_route_8 |
+| Port register skew | 47.2 ps | 37.8 ps at SS | top_route_8 |
+| Channels between partitions | 12 um at most | 2.16 um | checks_top_route_8 |
+| Spine height | 24.29 um derived minimum | 24.30 um | checks_top_route_8 |
+| SLVT share | 35% of cells at most | 2.8% of the macro's cells (4,677 of 168,884) | checks_top_route_8 (make check-targets on the final netlists of top_route_8) |
+| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | checks_top_route_8 |
+| Idle power | 15% of full load at most | 7.3% (5.76 of 78.78 mW at TT) | checks_top_route_8 (make power-windows on the final netlists and parasitics) |
+| Quarter-load power | 38% of full load at most | 25.2% (19.83 of 78.78 mW at TT) | checks_top_route_8 |
 | Static IR drop, partition | 0.4% at full load | 0.19% | partition_route_4 |
-| Static IR drop, top | 2.0% at full load | 1.00% on VDD, 1.15% on VSS | top_route_7 |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.46% on VDD, 1.68% on VSS (0.98% + 0.19%, 1.15% + 0.19%, times 1.25) | checks_top_route_5 |
+| Static IR drop, top | 2.0% at full load | 1.00% on VDD, 1.15% on VSS | top_route_8 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.49% on VDD, 1.68% on VSS (1.00% + 0.19%, 1.15% + 0.19%, times 1.25) | checks_top_route_8 |
 
 The power of each workload by level and group at TT, SS and FF, and the IR drop of each
 workload at both levels, are in the specification's power plan and in run
-checks_top_route_5.
+checks_top_route_8.
 
 RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
 to `rtl/` names in its commit the report, review finding or failing test behind it.
