@@ -917,7 +917,8 @@ partitions' array flops.
      - 0.54
      - 5.76 (8.34, 7.27), 7.3%
 
-Static IR drop is sign-off's own analysis over each workload's window. The partition is
+Static IR drop is sign-off's own analysis over each workload's window (runs
+partition_route_4 and checks_top_route_8). The partition is
 measured busy in its own window, and at the top each of the eight instances counts with
 that power, so the quarter-load top figure is an upper bound (55.3 mW of partitions
 where the gate-level run reads 15.7 mW).
@@ -931,15 +932,15 @@ where the gate-level run reads 15.7 mW).
      - Both levels at 1.25 times
    * - full load
      - 0.19%
-     - 0.98% (VDD), 1.15% (VSS)
-     - 1.46% (VDD), 1.68% (VSS)
+     - 1.00% (VDD), 1.15% (VSS)
+     - 1.49% (VDD), 1.68% (VSS)
    * - quarter load
      - 0.19%
-     - 0.82% at most
+     - 0.76% (VDD), 0.82% (VSS) at most
      -
    * - idle
      - 0.12%
-     - 0.34%
+     - 0.31% (VDD), 0.34% (VSS)
      -
 
 Verification

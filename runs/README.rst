@@ -185,5 +185,5 @@ the record's description.
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of
 run top_route_3), checks_top_route_5 (power by workload, level and group, IR by
-workload, targets and flat timing on those of run top_route_5). Analyses without a run of their own: top_views_1 (the partition's
+workload, targets and flat timing on those of run top_route_5), checks_top_route_8 (the same, with the benches, four-state and scan shift runs, on those of run top_route_8). Analyses without a run of their own: top_views_1 (the partition's
 timing view against flat timing, on the layout of run top_route_4).

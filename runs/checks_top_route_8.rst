@@ -19,6 +19,7 @@ Summary
    flat_timing FAIL (func setup -1.0 ps at SS on 3 endpoints; both modes' hold pass)
    power_windows PASS
    check_targets PASS
+   workload_ir PASS (idle and quarter-load windows at the top)
 
 Power by workload, level and group
 ----------------------------------
@@ -138,3 +139,40 @@ clock pin is the sharpest of the eight (29 ps at SS in run top_route_7, against 
 ps). Sign-off's own misses (partition 4's ``tc_wr_data[7]``, ``[10]`` and ``[18]``) are
 not among the flat misses: flat timing reads them +1.6, +2.1 and +2.2 ps, 2.2 to 2.3 ps
 better than the view.
+
+Static IR drop by workload
+--------------------------
+
+Sign-off's own power and IR checks were run over the idle and quarter-load windows by
+``LEVEL=cleburne_arf scripts/workload_ir.sh`` (``--only bench,power,ir``, each with its own
+``--out``) on this build; the partition's runs over those windows are those of run
+partition_route_4's database (checks_top_route_5), since the partition has not changed.
+The full-load figures are those of the whole sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Partition power
+     - Partition drop
+     - Top power (sign-off)
+     - Top drop
+   * - full load
+     - 7.70 mW
+     - 0.19%
+     - 79.95 mW
+     - 1.00% (VDD), 1.15% (VSS)
+   * - quarter load
+     - 6.91 mW
+     - 0.19%
+     - 59.47 mW
+     - 0.76% (VDD), 0.82% (VSS)
+   * - idle
+     - 0.35 mW
+     - 0.12%
+     - 5.78 mW
+     - 0.31% (VDD), 0.34% (VSS)
+
+As in run checks_top_route_5, the top counts each of the eight partitions at a busy
+partition's power over the quarter-load window, so its quarter-load drop is an upper
+bound. ``workload_ir PASS``.
