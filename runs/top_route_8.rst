@@ -151,7 +151,8 @@ The project's checks on this build's final netlists and parasitics are in run
 checks_top_route_8: flat timing meets hold in both modes and misses func setup by 1.0 ps on
 three partition 6 inputs; power windows, targets, four-state, scan shift and both benches
 pass. The macro's views were written again from this build's final database, and
-``scripts/handoff.sh`` gathered the hand-off folder from it (``HANDOFF_RUN=top_route_8``).
+``scripts/handoff.sh`` gathered the hand-off folder from it (``HANDOFF_RUN=top_route_8``, at commit
+64948ff: 22 files in ``build/handoff``, ``handoff PASS``).
 
 .. list-table::
    :header-rows: 1
