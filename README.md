@@ -29,8 +29,10 @@ included, and functional setup misses by 0.6 ps at SS on three tensor write inpu
 partition 4. Its whole sign-off run ends in `SIGNOFF OPEN` with every other check
 passed, drc, lvs, IR, clocks and goals among them (run top_route_8). Flat timing meets
 hold in both modes and misses func setup by 1.0 ps on three partition 6 inputs. Every
-miss stands in `signoff/pending`. The figures below come from the runs named in the
-table and recorded in `runs/`. The hand-off views in `build/handoff` are built by
+miss stands in `signoff/pending`. The build of run top_route_8 was continued stage by
+stage on one machine, each ECO pass from the database of the one before; `make signoff`
+from a clean checkout has not been run on its commits. The figures below come from the
+runs named in the table and recorded in `runs/`. The hand-off views in `build/handoff` are built by
 `scripts/handoff.sh` from run top_route_8.
 
 | Target (the specification's) | Limit | Measured | Run |
