@@ -86,9 +86,14 @@ if {$clocking eq "ideal"} {
 # read +10.0 ps. And a partition input that meets a hold delay cell first slows with the transition
 # that the top delivers: sb_owned[0]'s delay cell took 295 ps at SS behind 128 ps of transition,
 # against about 115 ps in the partition's own session, and flat timing missed that clock gate's
-# enable by 57.6 ps, which the scalar arc could not show. Each input's setup and hold arcs are
-# therefore written again from this session's paths, as tables over the input transition, for
-# rising and falling data and each capturing clock, clock gate enables included:
+# enable by 57.6 ps, which the scalar arc could not show. The capture clock's latency in turn
+# follows the transition at the clock pin: the top delivered 29 to 105 ps at SS to the partitions'
+# clock pins in run top_route_7, where the view had been written at 20 ps alone, and flat timing of
+# run top_route_8 read the tensor inputs of partition 4 (the slowest clock pin) 2.2 ps better than
+# the view and those of partition 6 (the fastest) 2.9 ps worse. Each input's setup and hold arcs
+# are therefore written again from this session's paths, as tables over the clock pin's transition
+# (view_clock_transitions) and the input transition, for rising and falling data and each
+# capturing clock, clock gate enables included:
 #   setup = data delay from the pin (late) - capture clock latency (early) + setup time
 #   hold  = capture clock latency (late) + hold time - data delay from the pin (early)
 # Both leave out the uncertainty, which the parent adds, as write_timing_model does. Each input
@@ -100,37 +105,40 @@ if {$clocking eq "propagated"} {
   set arcs {}
   set gated {}
   set bounded {}
-  foreach transition $view_input_transitions {
-    set_input_transition $transition [all_inputs -no_clocks]
-    foreach port [all_inputs -no_clocks] {
-      set name [get_full_name $port]
-      foreach side {max min} {
-        foreach edge {rise fall} {
-          foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 \
-              -endpoint_path_count 1] {
-            if {[$end is_path_delay]} {
-              dict set bounded $name 1
-            }
-            if {![$end is_check]} {
-              continue
-            }
-            set start [[$end path] start_path]
-            if {[get_full_name [$start pin]] ne $name} {
-              continue
-            }
-            set delay [expr {[ps [$end data_arrival_time]] - [ps [$start arrival]]}]
-            set latency [ps [$end target_clk_delay]]
-            set margin [ps [$end margin]]
-            set value [expr {$side eq "max" ? $delay - $latency + $margin : $latency + $margin - $delay}]
-            set clock [get_full_name [lindex [get_property [$end target_clk] sources] 0]]
-            set key [list $name $clock $side $edge $transition]
-            if {![dict exists $arcs $key] || $value > [dict get $arcs $key]} {
-              dict set arcs $key $value
-              set end_cell [get_cells -of_objects [[$end path] pin]]
-              if {[$end is_gated_clock] || [string match ICG* [get_property $end_cell ref_name]]} {
-                dict set gated $key 1
-              } elseif {[dict exists $gated $key]} {
-                dict unset gated $key
+  foreach clock_transition $view_clock_transitions {
+    set_input_transition $clock_transition [get_ports $view_clock_ports]
+    foreach transition $view_input_transitions {
+      set_input_transition $transition [all_inputs -no_clocks]
+      foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        foreach side {max min} {
+          foreach edge {rise fall} {
+            foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 \
+                -endpoint_path_count 1] {
+              if {[$end is_path_delay]} {
+                dict set bounded $name 1
+              }
+              if {![$end is_check]} {
+                continue
+              }
+              set start [[$end path] start_path]
+              if {[get_full_name [$start pin]] ne $name} {
+                continue
+              }
+              set delay [expr {[ps [$end data_arrival_time]] - [ps [$start arrival]]}]
+              set latency [ps [$end target_clk_delay]]
+              set margin [ps [$end margin]]
+              set value [expr {$side eq "max" ? $delay - $latency + $margin : $latency + $margin - $delay}]
+              set clock [get_full_name [lindex [get_property [$end target_clk] sources] 0]]
+              set key [list $name $clock $side $edge $transition $clock_transition]
+              if {![dict exists $arcs $key] || $value > [dict get $arcs $key]} {
+                dict set arcs $key $value
+                set end_cell [get_cells -of_objects [[$end path] pin]]
+                if {[$end is_gated_clock] || [string match ICG* [get_property $end_cell ref_name]]} {
+                  dict set gated $key 1
+                } elseif {[dict exists $gated $key]} {
+                  dict unset gated $key
+                }
               }
             }
           }
@@ -139,13 +147,14 @@ if {$clocking eq "propagated"} {
     }
   }
 
-  # the Liberty text: a template over the constrained pin's transition, then each input pin's
-  # setup_rising and hold_rising groups replaced by tables on it
+  # the Liberty text: a template over the clock pin's transition and the constrained pin's, then
+  # each input pin's setup_rising and hold_rising groups replaced by tables on it
   set handle [open $lib]
   set text [read $handle]
   close $handle
+  set clock_index [join [lmap transition $view_clock_transitions {format %.5f $transition}] ", "]
   set transition_index [join [lmap transition $view_input_transitions {format %.5f $transition}] ", "]
-  set template "  lu_table_template(input_transition) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"$transition_index\");\n  \}\n"
+  set template "  lu_table_template(clock_input_transition) \{\n    variable_1 : related_pin_transition;\n    variable_2 : constrained_pin_transition;\n    index_1(\"$clock_index\");\n    index_2(\"$transition_index\");\n  \}\n"
   set anchor [string first "  lu_table_template(" $text]
   if {$anchor < 0} {
     error "$lib has no table template to put the input transition's beside"
@@ -153,8 +162,8 @@ if {$clocking eq "propagated"} {
   set text [string range $text 0 [expr {$anchor - 1}]]$template[string range $text $anchor end]
   set pins {}
   dict for {key value} $arcs {
-    lassign $key name clock side edge transition
-    dict set pins $name $clock $side $edge $transition $value
+    lassign $key name clock side edge transition clock_transition
+    dict set pins $name $clock $side $edge $clock_transition $transition $value
   }
   set rewritten 0
   set added 0
@@ -199,15 +208,19 @@ if {$clocking eq "propagated"} {
           }
           set tables {}
           foreach edge {rise fall} {
-            set values {}
-            foreach transition $view_input_transitions {
-              if {![dict exists $sides $side $edge $transition]} {
-                error "$name: no $type path to $clock for $edge data at $transition ps"
+            set rows {}
+            foreach clock_transition $view_clock_transitions {
+              set values {}
+              foreach transition $view_input_transitions {
+                if {![dict exists $sides $side $edge $clock_transition $transition]} {
+                  error "$name: no $type path to $clock for $edge data at $transition ps with $clock_transition ps at the clock"
+                }
+                lappend values [format %.5f [dict get $sides $side $edge $clock_transition $transition]]
               }
-              lappend values [format %.5f [dict get $sides $side $edge $transition]]
+              lappend rows "\"[join $values ", "]\""
             }
-            lappend tables [format "        %s_constraint(input_transition) \{\n          index_1(\"%s\");\n          values(\"%s\");\n        \}" \
-              $edge $transition_index [join $values ", "]]
+            lappend tables [format "        %s_constraint(clock_input_transition) \{\n          index_1(\"%s\");\n          index_2(\"%s\");\n          values(%s);\n        \}" \
+              $edge $clock_index $transition_index [join $rows ", \\\n            "]]
           }
           lappend groups [format "timing() \{\n        related_pin : \"%s\";\n        timing_type : %s;\n%s\n      \}" \
             $clock $type [join $tables \n]]
@@ -249,7 +262,7 @@ if {$clocking eq "propagated"} {
 
   # a record of every arc written, and of those that a clock gate's enable sets
   set handle [open $views/${top}_$view.arcs.txt w]
-  puts $handle "# pin clock side edge input_transition_ps value_ps (gate: a clock gate's enable), written by flow/top/abstract.tcl"
+  puts $handle "# pin clock side edge input_transition_ps clock_transition_ps value_ps (gate: a clock gate's enable), written by flow/top/abstract.tcl"
   dict for {key value} $arcs {
     puts $handle [format "%s %.1f%s" $key $value [expr {[dict exists $gated $key] ? " gate" : ""}]]
   }

@@ -2,7 +2,8 @@
 # Each endpoint near a hold miss in either mode gets a delay cell right before it. The cells are
 # tried here one by one on the extracted parasitics at SS, TT and FF, and the choices are written
 # out for the session on the routed database (hold_insert.tcl). Where an earlier pass put a delay
-# cell before the endpoint, this pass tries the other delay cells in its place.
+# cell before the endpoint, this pass tries the other delay cells in its place. An option with a new
+# cell counts its setup lower by the allowance for its nets, which are not routed yet.
 source flow/common.tcl
 set repair_corners $hold_eco_corners
 source flow/top/corners.tcl
@@ -96,6 +97,17 @@ proc set_chain {chain masters vt} {
   }
 }
 
+# the setup that an option is expected to keep once routed: the nets of a new delay cell have no
+# parasitics in this session, and routing them cost the endpoints about the allowance at SS
+# (hold_eco_route_allowance)
+proc routed_slacks {slacks new} {
+  lassign $slacks hold setup
+  if {$new} {
+    set setup [expr {$setup - $::hold_eco_route_allowance}]
+  }
+  return [list $hold $setup]
+}
+
 # the option with the largest lesser margin, of those that keep setup at the floor
 proc best_option {options target floor} {
   set best [lindex $options 0]
@@ -179,6 +191,8 @@ foreach name $names {
     set_chain $chain $masters asis
     set inst [insert_delay_cell $pin [lindex $hold_eco_cells 0] $x $y]
   }
+  # whether the delay cell before the endpoint is new in this pass, with nets not yet routed
+  set new_cell [expr {$inst_master eq "none"}]
   foreach config $configs {
     set_chain $chain $masters $config
     foreach cell $hold_eco_cells {
@@ -186,7 +200,7 @@ foreach name $names {
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster $cell]
-      lassign [endpoint_slacks $pin] new_hold new_setup
+      lassign [routed_slacks [endpoint_slacks $pin] $new_cell] new_hold new_setup
       lappend options [list $config $cell none $new_hold $new_setup]
       # a larger cell only costs more setup
       if {$new_setup < $floor || $new_hold >= $target} {
@@ -205,7 +219,7 @@ foreach name $names {
       set_chain $chain $masters $config
       foreach cell $hold_eco_fine_cells {
         $inst swapMaster [[ord::get_db] findMaster $cell]
-        lassign [endpoint_slacks $pin] new_hold new_setup
+        lassign [routed_slacks [endpoint_slacks $pin] $new_cell] new_hold new_setup
         lappend options [list $config $cell none $new_hold $new_setup]
         if {$new_setup < $floor || $new_hold >= $target} {
           break
@@ -220,7 +234,7 @@ foreach name $names {
         set first 1
         foreach extra $hold_eco_extra_cells {
           $extra_inst swapMaster [[ord::get_db] findMaster $extra]
-          lassign [endpoint_slacks $pin] new_hold new_setup
+          lassign [routed_slacks [endpoint_slacks $pin] 1] new_hold new_setup
           lappend options [list $config $cell $extra $new_hold $new_setup]
           set done [expr {$new_setup < $floor || $new_hold >= $target}]
           if {$first} {

@@ -37,6 +37,12 @@ set hold_eco_chain_configs {{SL R} {SL L R}}
 set hold_eco_fine_search {0 1}
 set hold_eco_fine_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 set hold_eco_extra_cells {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
+# The nets of a new delay cell have no parasitics while the cells are chosen, and routing them cost
+# setup at SS: the first pass of run top_route_7 chose to a floor of 2 ps and its final report read
+# +1.1 ps, and the second pass of run top_route_8 read +0.7 to +1.6 ps on partition 4's three worst
+# pins where sign-off read -0.6 to -0.07 ps. Each option with a new cell counts its setup this much
+# lower (ps), so that a pin with little room shares it as it will be once routed.
+set hold_eco_route_allowance 2
 set hold_eco_corners {ss tt ff}
 set hold_eco_hold_margin 2
 set hold_eco_setup_margin 2
