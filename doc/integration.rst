@@ -238,11 +238,11 @@ The LEF
 obstructs the whole outline on every layer that the macro uses. The partition's views
 follow the same rules; chip integration does not need them unless it times the macro
 flat (``scripts/flat_timing.sh`` shows how: each partition instance takes the
-partition's SPEF by ``read_spef -path``). The partition's arcs are written with 20 ps of
-transition at its clock pin and have no index over the clock's transition, while the top
-delivered 29 to 105 ps at SS in run top_route_7. In run top_route_8, flat timing read
-partition 6's write inputs 2.9 ps worse in setup than the view, and partition 4's 2.2 to
-2.3 ps better.
+partition's SPEF by ``read_spef -path``). The partition's input arcs are tables over the
+transition at its clock pin as well (20, 40, 80 and 120 ps), since the top delivers
+29 to 105 ps there at SS; its clock tree paths and output arcs, and every arc of the
+macro's own views, are written at 20 ps of clock transition alone, so an integrator who
+delivers a slower clock to the macro should time it flat.
 
 Open items
 ----------

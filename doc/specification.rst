@@ -687,11 +687,16 @@ them. The project's flat timing run of the whole macro checks it, with the port 
 counted from the top's own registers as in sign-off.
 
 The partition's timing view (``flow/top/abstract.tcl``) is written from the routed
-partition at each corner in a session of its own, with 20 ps of transition at its clock
-pin. Each input's setup and hold arcs are written from that session's own paths with
-the 5% derates, clock gate enables included, as tables over the input transition at
-5, 20, 40 and 80 ps, and each input pin carries 80 ps as its ``max_transition``, so
-that the top's repair and sign-off keep every partition input inside the tables. The
+partition at each corner in a session of its own. Each input's setup and hold arcs are
+written from that session's own paths with the 5% derates, clock gate enables included,
+as tables over the transition at the clock pin (20, 40, 80 and 120 ps) and the input
+transition (5, 20, 40 and 80 ps), and each input pin carries 80 ps as its
+``max_transition``, so that the top's repair and sign-off keep every partition input
+inside the tables. The clock index follows the partition's capture latency, which
+grows with the transition that the top delivers through the delay buffers that trim
+each partition's clock (29 to 105 ps at SS in run top_route_7); on the partition's
+4_cts database a trial read the hold arc of ``tc_wr_data[10]`` at SS 17 ps higher at
+120 ps than at 20 ps. The clock tree paths and output arcs are written at 20 ps alone. The
 kit's ``write_timing_model`` alone gives scalar arcs without the derates, which left
 the top's sign-off 11 to 20 ps more optimistic than flat timing on the tensor inputs,
 and blind to inputs that the top drove with over 100 ps of transition (run

@@ -92,11 +92,12 @@ What each view leaves out
   extrapolate. Output arcs are tables over the load, without derates (the parent's derate applies
   to them as to any cell). The crossings between clk and pclk have no arc. The macro's reset
   inputs, which the constraints bound by a maximum delay into their synchronizers, keep
-  write_timing_model's scalar arcs, without derates. The arcs are written with 20 ps of transition
-  at the clock pin and have no index over the clock's transition, so a sharper or slower clock
-  at the pin moves the real setup and hold by a few ps (flat timing of run top_route_8 read
-  partition 6's write inputs 2.9 ps worse in setup than the view, partition 4's 2.2 to 2.3 ps
-  better). No power, no pulse width and no noise data.
+  write_timing_model's scalar arcs, without derates. The partition's input arcs are also indexed
+  over the transition at its clock pin (20, 40, 80 and 120 ps), since the top delivers 29 to 105
+  ps there at SS. The macro's arcs, and the partition's clock tree paths and output arcs, are
+  written with 20 ps at the clock pin and have no index over the clock's transition, so a slower
+  clock at the macro's pins moves its real setup and hold. No power, no pulse width and no noise
+  data.
 - macro/cleburne_arf.lef, partition/arf_partition.lef: abstracts; each occupied layer is one
   obstruction over the whole block, and supply pins lie on each level's top grid layer.
 - spef/: sign-off's extraction of each level at each RC corner; the partition's file applies to
