@@ -181,6 +181,15 @@ the record's description.
      - 0
      - 0 after six passes (all signal nets routed again)
      - 81.7% of the top's rows
+   * - partition_route_5
+     - partition
+     - whole flow from an empty build folder, views with the clock index, whole sign-off run (SIGNOFF PASS); every figure as in run partition_route_4
+     - +7.4 ps (final report), +7.6 ps (sign-off)
+     - 0
+     - +4.3 ps (final report and sign-off)
+     - 0
+     - 0 after seven passes
+     - 3,067.4 um2 (51.8% after routing)
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of
