@@ -140,7 +140,11 @@ foreach name $partition_names {
   }
 }
 
-# early pins: a delay buffer at a time, each the size of several that lands nearest the target
+# early pins: first a strong driver of the pin's own, which stays only if the pin is still not late
+# with it, so that the delay buffers after it drive only its input and the pin keeps a sharp
+# transition; then a delay buffer at a time before that driver (or before the pin, where it did not
+# stay), each the size of several that lands nearest the target
+set drivers {}
 foreach name $partition_names {
   set pin [partition_pin $name]
   set iterm [[$block findInst $name] findITerm clk]
@@ -148,12 +152,29 @@ foreach name $partition_names {
   set added {}
   set box [$iterm getBBox]
   set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  set load_pin $pin
+  if {$offset < -$clock_trim_tolerance} {
+    set driver clock_pin_driver_$inserted
+    insert_buffer -buffer_cell $clock_pin_driver -load_pins $pin -location $location \
+      -buffer_name $driver -net_name ${driver}_net
+    incr inserted
+    estimate_parasitics -placement
+    set trial [partition_offset $pin]
+    if {$trial > $clock_trim_tolerance} {
+      remove_buffers [get_cells $driver]
+      estimate_parasitics -placement
+    } else {
+      set offset $trial
+      set load_pin [get_pins $driver/A]
+      dict set drivers $name $driver
+    }
+  }
   while {$offset < -$clock_trim_tolerance} {
     # each size in turn, and the one that lands nearest the target stays
     set best ""
     set best_offset $offset
     foreach cell $clock_trim_cells {
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pin -location $location \
         -buffer_name clock_trim_$inserted -net_name clock_trim_${inserted}_net]
       estimate_parasitics -placement
       set trial [partition_offset $pin]
@@ -167,7 +188,7 @@ foreach name $partition_names {
       estimate_parasitics -placement
       break
     }
-    insert_buffer -buffer_cell $best -load_pins $pin -location $location \
+    insert_buffer -buffer_cell $best -load_pins $load_pin -location $location \
       -buffer_name clock_trim_$inserted -net_name clock_trim_${inserted}_net
     incr inserted
     lappend added $best
@@ -177,11 +198,14 @@ foreach name $partition_names {
   dict set adds $name $added
 }
 foreach name $partition_names {
-  lappend trim_lines [format "%s offset_ps %.1f to %.1f from a lead of %.1f, %d delay buffers removed, upsized: %s, added: %s" \
-    $name [dict get $starts $name] [partition_offset [partition_pin $name]] $partition_clock_lead \
+  set pin [partition_pin $name]
+  lappend trim_lines [format "%s offset_ps %.1f to %.1f from a lead of %.1f, %d delay buffers removed, upsized: %s, pin driver: %s, added: %s, transition_ps %.1f" \
+    $name [dict get $starts $name] [partition_offset $pin] $partition_clock_lead \
     [expr {[dict exists $removed $name] ? [dict get $removed $name] : 0}] \
     [expr {[dict exists $upsized $name] ? [join [dict get $upsized $name] ", "] : "none"}] \
-    [expr {[llength [dict get $adds $name]] ? [join [dict get $adds $name]] : "none"}]]
+    [expr {[dict exists $drivers $name] ? $clock_pin_driver : "none"}] \
+    [expr {[llength [dict get $adds $name]] ? [join [dict get $adds $name]] : "none"}] \
+    [get_property $pin slew_max]]
 }
 set handle [open $out/reports/cts_partition_pins.txt w]
 puts $handle [join $trim_lines \n]

@@ -159,17 +159,33 @@ proc trim_trial {change undo} {
   $undo
   return 0
 }
+# the signed offset of the corner furthest from the core registers' mean
+proc worst_signed_offset {offsets} {
+  set worst 0.0
+  dict for {corner offset} $offsets {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+# Each trial takes the worse corner towards the mean: one buffer out where the APB registers come
+# late there, one in where they come early, kept only if the worse of the two corners comes nearer.
+# The corners can lie on either side: the buffers slow more from FF to SS than the core tree's lead
+# does, and in run top_route_9 the estimate and legalization left the APB registers 66.9 ps late at
+# SS and 15.7 ps early at FF, which a rule that moved the chain only with both corners on one side
+# left as it was.
 set trims 0
 while {[worst_scan_clock_offset $offsets] > $scan_clock_tolerance && $trims < $scan_clock_max_buffers} {
   incr trims
-  # late at every corner: one buffer out; early at every corner: one buffer in
-  if {[max_offset $offsets] < 0 && [llength $chain] && [trim_trial remove_scan_clock_delay add_scan_clock_delay]} {
+  set worst [worst_signed_offset $offsets]
+  if {$worst < 0 && [llength $chain] && [trim_trial remove_scan_clock_delay add_scan_clock_delay]} {
     continue
   }
-  if {[min_offset $offsets] > 0 && [trim_trial add_scan_clock_delay remove_scan_clock_delay]} {
+  if {$worst > 0 && [trim_trial add_scan_clock_delay remove_scan_clock_delay]} {
     continue
   }
-  # early at one corner and late at the other, or no trial that helps: the chain stays as it is
+  # no trial that brings the worse corner nearer: the chain stays as it is
   detailed_placement
   estimate_parasitics -placement
   set offsets [scan_clock_offsets]

@@ -26,6 +26,13 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 # where any of them overshot: the strong SLVT buffers add less
 set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_SL
   BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# an early pin first gets a driver of its own at the pin, and the delay buffers go before it. In
+# this build's tree (run top_route_9), the delay buffers that drove the pins themselves (BUFx2 in
+# LVT and RVT, BUFx3 in RVT) left 72 to 106 ps of transition at SS and 46 to 68 ps at TT there,
+# against sign-off's clock limit of 60 ps at TT and the 20 ps at which the partition's view writes
+# its clock tree paths and output arcs; on partition 4's pin a BUFx6f in SLVT gave 28 ps at SS and
+# 16 ps at FF (scratch session on the tree's database)
+set clock_pin_driver BUFx6f_ASAP7_75t_SL
 # a late pin's driving leaf buffer is tried at these sizes, while the pins' total distance from
 # their targets falls
 set clock_trim_upsize_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL}
