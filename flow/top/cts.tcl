@@ -154,19 +154,23 @@ foreach name $partition_names {
   set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
   set load_pin $pin
   if {$offset < -$clock_trim_tolerance} {
-    set driver clock_pin_driver_$inserted
-    insert_buffer -buffer_cell $clock_pin_driver -load_pins $pin -location $location \
-      -buffer_name $driver -net_name ${driver}_net
+    # insert_buffer appends a number to the name it is given, so the buffer is kept by the handle
+    # it returns (remove_buffers with an empty list would strip every buffer, the tree too)
+    set driver [insert_buffer -buffer_cell $clock_pin_driver -load_pins $pin -location $location \
+      -buffer_name clock_pin_driver_$inserted -net_name clock_pin_driver_${inserted}_net]
     incr inserted
     estimate_parasitics -placement
     set trial [partition_offset $pin]
     if {$trial > $clock_trim_tolerance} {
-      remove_buffers [get_cells $driver]
+      remove_buffers [list $driver]
       estimate_parasitics -placement
     } else {
       set offset $trial
-      set load_pin [get_pins $driver/A]
-      dict set drivers $name $driver
+      set load_pin [get_pins [get_full_name $driver]/A]
+      if {[llength $load_pin] != 1} {
+        error "pin driver [get_full_name $driver] has no input pin A"
+      }
+      dict set drivers $name [get_full_name $driver]
     }
   }
   while {$offset < -$clock_trim_tolerance} {
