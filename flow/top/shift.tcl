@@ -99,18 +99,25 @@ set box [[sta::sta_to_db_inst [$mux_pin instance]] getBBox]
 set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 set chain {}
 set serial 0
+# insert_buffer appends a number to the name that it is given, so the chain keeps each buffer's own
+# name, and a name that is not found stops the session (remove_buffers with an empty list would
+# strip every buffer, the clock tree too)
 proc add_scan_clock_delay {} {
-  set name scan_clock_delay_$::serial
-  insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $::mux_pin -location $::location \
-    -buffer_name $name -net_name ${name}_net
+  set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $::mux_pin -location $::location \
+    -buffer_name scan_clock_delay_$::serial -net_name scan_clock_delay_${::serial}_net]
   incr ::serial
+  set name [get_full_name $buffer]
   lappend ::chain $name
   return $name
 }
 proc remove_scan_clock_delay {} {
   set name [lindex $::chain end]
   set ::chain [lrange $::chain 0 end-1]
-  remove_buffers [list $name]
+  set cells [get_cells -quiet $name]
+  if {[llength $cells] != 1} {
+    error "scan clock delay buffer $name not found"
+  }
+  remove_buffers $cells
   return $name
 }
 proc min_offset {offsets} {
