@@ -20,6 +20,42 @@ read_constraints $sdc_func
 set hold_before [sta::worst_slack -min]
 set setup_before [sta::worst_slack -max]
 
+# slew repeaters
+# each instance input over its transition limit at a corner gets a repeater midway from its driver,
+# which hold_insert.tcl puts in before the pin's delay cell; the delay cells below are chosen
+# without it
+set repeaters {}
+set slew_unrepaired {}
+tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] || [dict exists $repeaters $name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "the slew report names $name, which is no pin"
+  }
+  if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+    lappend slew_unrepaired "$name not an instance input"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    lappend slew_unrepaired "$name driven from a port"
+    continue
+  }
+  lassign [pin_location $iterm] x y
+  lassign [pin_location $driver] driver_x driver_y
+  dict set repeaters $name [list $hold_eco_slew_repeater [format %.3f [expr {($x + $driver_x) / 2.0}]] \
+    [format %.3f [expr {($y + $driver_y) / 2.0}]]]
+}
+set handle [open [hold_file $out repeaters] w]
+dict for {name repeater} $repeaters {
+  puts $handle [join [concat [list $name] $repeater] " "]
+}
+close $handle
+
 # endpoints
 # the shift-mode table from hold_table.tcl, and the functional endpoints near a miss
 set shift_hold [read_hold_table [hold_file $out/reports shift] 1]
@@ -324,6 +360,10 @@ puts $handle "buffer_swaps [llength $swaps]"
 puts $handle "endpoints_met $met"
 puts $handle "endpoints_partial $partial"
 puts $handle "endpoints_unchanged $skipped"
+puts $handle "slew_repeaters [dict size $repeaters]"
+foreach line $slew_unrepaired {
+  puts $handle "  slew not repaired: $line"
+}
 puts $handle "endpoints_not_handled [llength $unplaced]"
 foreach line $unplaced {
   puts $handle "  $line"

@@ -41,12 +41,14 @@ proc remove_delay_cell {inst pin_iterm} {
 
 # a delay cell of the first master in the list before the endpoint pin, at the pin, as the sessions
 # try it and as the routed database takes it
-proc insert_delay_cell {pin cell x y} {
+# (a slew repeater takes the prefix slew_repeater, so that a later pass does not take it for a delay
+# cell whose master it may choose again)
+proc insert_delay_cell {pin cell x y {prefix hold_eco}} {
   set iterm [sta::sta_to_db_pin $pin]
   insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin -location [list $x $y] \
-    -buffer_name hold_eco -net_name hold_eco_net
+    -buffer_name $prefix -net_name ${prefix}_net
   set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match hold_eco* [[$driver getInst] getName]] \
+  if {$driver eq "NULL" || ![string match $prefix* [[$driver getInst] getName]] \
       || [[$driver getInst] getMaster] ne [[ord::get_db] findMaster $cell]} {
     error "[get_full_name $pin] is not driven by the inserted $cell"
   }

@@ -69,6 +69,25 @@ foreach line [read_lines [hold_file $out swaps]] {
 }
 puts "hold_insert: $swapped cells change master, $resized of them to a wider one"
 
+# slew repeaters, midway between a driver and an input pin over its transition limit, each before
+# the pin's delay cell if it takes one as well
+set repeaters 0
+foreach line [read_lines [hold_file $out repeaters]] {
+  set fields [split $line " "]
+  set name [join [lrange $fields 0 end-3] " "]
+  lassign [lrange $fields end-2 end] cell x y
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "[hold_file $out repeaters] names $name, which is no pin"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend touched [$iterm getNet]
+  insert_delay_cell $pin $cell $x $y slew_repeater
+  lappend touched [$iterm getNet]
+  incr repeaters
+}
+puts "hold_insert: $repeaters slew repeaters inserted"
+
 # delay cells
 set count 0
 foreach line [read_lines [hold_file $out cells]] {
@@ -124,6 +143,7 @@ if {![design_is_routed]} {
 set handle [open [hold_file $reports route] w]
 puts $handle "pass $hold_pass"
 puts $handle "delay_cells $count"
+puts $handle "slew_repeaters $repeaters"
 puts $handle "cell_swaps $swapped"
 puts $handle "cells_widened $resized"
 puts $handle "router_violations $violations"

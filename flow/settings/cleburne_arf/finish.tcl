@@ -44,6 +44,11 @@ set hold_eco_extra_cells {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
 # lower (ps), so that a pin with little room shares it as it will be once routed.
 set hold_eco_route_allowance 2
 set hold_eco_corners {ss tt ff}
+# An instance input over its transition limit on the routed top gets a repeater midway from its
+# driver, since the ECO's threshold voltage swaps cannot shorten a wire: after routing, partition
+# 3's scan_in took 101 ps at SS against the view's limit of 80 ps, from a BUFx6f in SLVT over
+# 25.7 fF (run top_route_9, after the ECO stage)
+set hold_eco_slew_repeater BUFx6f_ASAP7_75t_SL
 set hold_eco_hold_margin 2
 set hold_eco_setup_margin 2
 # endpoints within this much of a hold miss in either mode are read from the sessions
