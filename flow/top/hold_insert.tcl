@@ -117,10 +117,23 @@ check_placement -verbose
 # for the touched nets. With only the touched nets' wires removed, the first attempt of run
 # top_route_7 kept 504 metal spacing violations on M1 and M2 through its second and third passes,
 # unchanged: the delay cells stand in the edge strips among the kept wires of their neighbours,
-# which the router did not move.
+# which the router did not move. The clock nets keep theirs unless the ECO touched them: in run
+# top_route_9 they were routed again with the rest in each pass, and partition 7's clock pin came
+# 9.5 ps earlier at SS after the second pass's routing than on the first pass's, on which the
+# second pass had chosen its cells; its tensor inputs then missed setup by up to 6.9 ps in the
+# final report, where the choice had read +1.4 ps.
+set touched_names {}
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+}
 set destroyed 0
+set clock_kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched_names [$net getName]]} {
+    incr clock_kept
     continue
   }
   set wire [$net getWire]
@@ -129,7 +142,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "hold_insert: [llength [lsort -unique $touched]] nets touched, wires of $destroyed nets removed"
+puts "hold_insert: [llength [lsort -unique $touched]] nets touched, wires of $destroyed nets removed, $clock_kept clock nets kept"
 global_route -end_incremental -congestion_report_file [hold_file $reports congestion rpt]
 global_connect
 
