@@ -190,9 +190,18 @@ the record's description.
      - 0
      - 0 after seven passes
      - 3,067.4 um2 (51.8% after routing)
+   * - top_route_9
+     - top
+     - whole flow from an empty build folder on partition_route_5's views (clock-indexed), pin drivers at the partition clock pins, hold ECO in two passes with a slew repeater, GDS, whole sign-off run (SIGNOFF FAIL: clock transition at one register; setup and shift hold open) and the own checks
+     - -9.5 ps, 285 endpoints (sign-off); -6.9 ps (final report)
+     - -653.8 ps (sign-off); -196.8 ps (final report)
+     - -2.0 ps, shift mode at FF, 16 endpoints (sign-off); +1.8 ps func (final report)
+     - 0
+     - 0 after five passes (route), seven and five (hold ECO passes)
+     - 81.6% of the top's rows
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of
 run top_route_3), checks_top_route_5 (power by workload, level and group, IR by
-workload, targets and flat timing on those of run top_route_5), checks_top_route_8 (the same, with the benches, four-state and scan shift runs, on those of run top_route_8). Analyses without a run of their own: top_views_1 (the partition's
+workload, targets and flat timing on those of run top_route_5), checks_top_route_8 (the same, with the benches, four-state and scan shift runs, on those of run top_route_8); the own checks of run top_route_9 are in its own record. Analyses without a run of their own: top_views_1 (the partition's
 timing view against flat timing, on the layout of run top_route_4).

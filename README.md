@@ -9,56 +9,60 @@ tiles between the partitions and the vector register file through a collector
 crossbar and a transposer, tracks the ownership of the 24 tiles in a hazard
 scoreboard, and has an APB register block.
 
-![Top level after detailed routing](runs/top_route_8.png)
+![Top level after detailed routing](runs/top_route_9.png)
 
 ## Status
 
-The partition is signed off: `make LEVEL=arf_partition finish` rebuilt it from
-synthesis with its core sized from the measured growth, and its whole sign-off run
-ends in `SIGNOFF PASS` at 51.8% utilization (run partition_route_4), also at the
-release bars (run partition_release_1). The top level is routed to GDS on that
-partition, with the partition's GDS merged in; it is not signed off, so the macro is
-not signed off and release 1.0 has not been made. Sign-off counts each tensor input
-from a top register derated late against the partition pin derated early, so the top's
-clock tree takes about 30 ps of setup and 20 ps of hold from the window that the
-partition closed alone. Run top_route_6 clocks the partitions 32 ps after the top's
-mean, and the hold ECO on its routed database puts SLVT delay cells before the endpoints
-near a hold miss, chosen in both modes at SS, TT and FF, in two passes (runs top_route_7
-and top_route_8). On run top_route_8 every hold check of sign-off passes, shift mode's
-included, and functional setup misses by 0.6 ps at SS on three tensor write inputs of
-partition 4. Its whole sign-off run ends in `SIGNOFF OPEN` with every other check
-passed, drc, lvs, IR, clocks and goals among them (run top_route_8). Flat timing meets
-hold in both modes and misses func setup by 1.0 ps on three partition 6 inputs. Every
-miss stands in `signoff/pending`. The build of run top_route_8 was continued stage by
-stage on one machine, each ECO pass from the database of the one before; `make signoff`
-from a clean checkout has not been run on its commits. The figures below come from the
-runs named in the table and recorded in `runs/`. The hand-off views in `build/handoff` are built by
-`scripts/handoff.sh` from run top_route_8.
+The macro is not signed off, and release 1.0 has not been made. Both levels were last
+built from an empty build folder, stage by stage with `make` (runs partition_route_5 and
+top_route_9, on the commits that each record names):
+
+- The partition repeats run partition_route_4 figure for figure and its whole sign-off
+  run ends in `SIGNOFF PASS` at 51.8% utilization. Its timing views now index each
+  input's setup and hold over the transition at its clock pin as well as the input's.
+- The top's whole sign-off run ends in `SIGNOFF FAIL`: one register's clock pin reads
+  119.7 ps of transition at TT against 60 (the tree builder hung it on a leaf 103 um
+  away), functional setup misses by 9.5 ps at SS on 285 tensor write inputs of
+  partitions 7 and 3, and shift-mode hold by 2.0 ps at FF on 16 of partition 4's. Every
+  other check passes: drc, lvs, electrical, IR, port skew, outline and the goals.
+- The setup misses came from the hold ECO routing the clock nets again in each pass,
+  which moved partition 7's clock pin 9.5 ps after its choices were made; the ECO now
+  keeps the clock nets' wires (commit 9fb6d09), which has not yet been taken through
+  sign-off. The clock transition miss needs a repair after the tree, not yet written.
+- The own checks on that build pass (benches, four-state, scan shift through every
+  chain at both levels, power windows, targets), except flat timing, which reads func
+  setup -13.4 ps at SS: beside sign-off's misses, flat timing reads each partition input
+  about 4 ps worse than the view, since the top's driver of a partition clock pin sees
+  the partition's clock wire as a lumped capacitance in the view.
+
+Every miss stands in `signoff/pending`. The hand-off views were last built from run
+top_route_8 and have not been built again from this build. The figures below come from
+the runs named in the table and recorded in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +7.6 ps, hold +4.3 ps (sign-off) | partition_route_4 |
-| Core clock, top, routed | 943 ps at SS, hold at FF | WNS -0.6 ps (3 endpoints); hold +1.2 ps, both modes | top_route_8 |
+| Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +7.6 ps, hold +4.3 ps (sign-off) | partition_route_5 |
+| Core clock, top, routed | 943 ps at SS, hold at FF | WNS -9.5 ps (285 endpoints); hold -2.0 ps in shift mode at FF (16 endpoints), +1.8 ps functional | top_route_9 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
-| Partition utilization | 52% +- 0.5 | 51.8% after routing | partition_route_4 |
-| Macro outline | 68,000 um2 at most | 67,615 um2 (358.8 x 188.5 um) | top_route_8 |
-| Clock slew at registers | 60 ps at TT | 57.4 ps | top_route_8 |
-| Port register skew | 47.2 ps | 37.8 ps at SS | top_route_8 |
-| Channels between partitions | 12 um at most | 2.16 um | checks_top_route_8 |
-| Spine height | 24.29 um derived minimum | 24.30 um | checks_top_route_8 |
-| SLVT share | 35% of cells at most | 2.8% of the macro's cells (4,677 of 168,884) | checks_top_route_8 (make check-targets on the final netlists of top_route_8) |
-| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | checks_top_route_8 |
-| Idle power | 15% of full load at most | 7.3% (5.76 of 78.78 mW at TT) | checks_top_route_8 (make power-windows on the final netlists and parasitics) |
-| Quarter-load power | 38% of full load at most | 25.2% (19.83 of 78.78 mW at TT) | checks_top_route_8 |
-| Static IR drop, partition | 0.4% at full load | 0.19% | partition_route_4 |
-| Static IR drop, top | 2.0% at full load | 1.00% on VDD, 1.15% on VSS | top_route_8 |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.49% on VDD, 1.68% on VSS (1.00% + 0.19%, 1.15% + 0.19%, times 1.25) | checks_top_route_8 |
+| Partition utilization | 52% +- 0.5 | 51.8% after routing | partition_route_5 |
+| Macro outline | 68,000 um2 at most | 67,615 um2 (358.8 x 188.5 um) | top_route_9 |
+| Clock slew at registers | 60 ps at TT | 119.7 ps on one register, the others under 60 | top_route_9 |
+| Port register skew | 47.2 ps | 34.3 ps at SS | top_route_9 |
+| Channels between partitions | 12 um at most | 2.16 um | top_route_9 (make check-targets) |
+| Spine height | 24.29 um derived minimum | 24.30 um | top_route_9 (make check-targets) |
+| SLVT share | 35% of cells at most | 2.4% of the macro's cells (4,034 of 169,156) | top_route_9 (make check-targets on the final netlists) |
+| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | top_route_9 (make check-targets) |
+| Idle power | 15% of full load at most | 7.4% (5.77 of 78.41 mW at TT) | top_route_9 (power windows on the final netlists and parasitics) |
+| Quarter-load power | 38% of full load at most | 25.1% (19.67 of 78.41 mW at TT) | top_route_9 |
+| Static IR drop, partition | 0.4% at full load | 0.19% | partition_route_5 |
+| Static IR drop, top | 2.0% at full load | 1.03% on VDD, 1.15% on VSS | top_route_9 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.53% on VDD, 1.68% on VSS (1.03% + 0.19%, 1.15% + 0.19%, times 1.25) | top_route_9 (make check-targets) |
 
 The power of each workload by level and group at TT, SS and FF, and the IR drop of each
-workload at both levels, are in the specification's power plan and in run
-checks_top_route_8.
+workload at both levels, are in the specification's power plan from run
+checks_top_route_8; they have not been measured again on run top_route_9.
 
 RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
 to `rtl/` names in its commit the report, review finding or failing test behind it.
