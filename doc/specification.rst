@@ -681,10 +681,20 @@ the pin's own buffers to SLVT, since a delay costs about twice as much setup at 
 gives hold at FF. It runs in two passes. The second measures both modes again on the
 first pass's routed database, may replace the first pass's cell or add a second one
 after it, and lets a pin with little window share it between setup and shift hold down
-to a setup floor of 0 ps. Partition 4's write inputs have the least window: in run
-top_route_8 sign-off reads every hold check met and their setup 0.6 ps short on three of
-them. The project's flat timing run of the whole macro checks it, with the port budgets
-counted from the top's own registers as in sign-off.
+to a setup floor of 0 ps. An option that adds a cell counts its setup 2 ps lower, for
+its nets that are not routed yet. Each pass keeps the wires of the clock nets that it
+does not touch, since its choices rest on the clock of the routing it read (in run
+top_route_9, routed again, partition 7's clock pin came 9.5 ps earlier and its inputs
+missed setup by up to 9.5 ps in sign-off). An instance input over its transition limit
+gets a repeater midway from its driver in the same pass. Partition 4's write inputs
+have the least window: in run top_route_9 they missed shift hold by 2.0 ps at FF. The
+project's flat timing run of the whole macro checks it, with the port budgets counted
+from the top's own registers as in sign-off.
+
+Each partition's clock pin is driven by a BUFx6f in SLVT of its own at the pin, with the
+delay buffers that trim its arrival before it, so that the pin sees about 28 ps of
+transition at SS (run top_route_9) rather than the 72 to 106 ps that the trim buffers
+gave when they drove the pin themselves.
 
 The partition's timing view (``flow/top/abstract.tcl``) is written from the routed
 partition at each corner in a session of its own. Each input's setup and hold arcs are
@@ -693,8 +703,8 @@ as tables over the transition at the clock pin (20, 40, 80 and 120 ps) and the i
 transition (5, 20, 40 and 80 ps), and each input pin carries 80 ps as its
 ``max_transition``, so that the top's repair and sign-off keep every partition input
 inside the tables. The clock index follows the partition's capture latency, which
-grows with the transition that the top delivers through the delay buffers that trim
-each partition's clock (29 to 105 ps at SS in run top_route_7); on the partition's
+grows with the transition that the top delivers at the pin (29 to 105 ps at SS in run
+top_route_7, about 28 ps with the pin drivers of run top_route_9); on the partition's
 4_cts database a trial read the hold arc of ``tc_wr_data[10]`` at SS 17 ps higher at
 120 ps than at 20 ps. The clock tree paths and output arcs are written at 20 ps alone. The
 kit's ``write_timing_model`` alone gives scalar arcs without the derates, which left

@@ -437,6 +437,113 @@ set handle [open $out/reports/cts_port_registers.txt w]
 puts $handle [join $port_lines \n]
 close $handle
 puts [join $port_lines \n]
+
+# far registers
+# The tree builder can hang a register on a leaf whose buffer stands far from it: in run top_route_9
+# a crossbar register stood about 103 um from its leaf buffer and the leaf's ten other sinks, and
+# read 94.4 ps of clock transition at SS (84.5 ps at TT) after this stage and 119.7 ps at TT once
+# routed, against sign-off's 60 ps at TT; no other register read over 53 ps at SS. Each register
+# whose clock pin reads over the port registers' slew limit at the worst corner loaded moves to the
+# leaf of the same tree (the same net above the buffers) that clocks registers alone and whose
+# buffer stands nearest it, if the transition on that leaf then stays under the limit, and neither
+# the register nor any port register goes further from the mean than the port target or than
+# before.
+proc clock_tree_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$above eq "NULL"} {
+      return $net
+    }
+    set net $above
+  }
+  return $net
+}
+# the leaves that clock registers alone, since a leaf of partition pins or clock gates comes at
+# another latency
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst findITerm Y] getNet] eq "NULL"} {
+    continue
+  }
+  set registers_only 1
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[$load isInputSignal] && ([$master isBlock] || [string match ICG* [$master getName]])} {
+      set registers_only 0
+    }
+  }
+  if {$registers_only} {
+    lappend leaves $inst
+  }
+}
+# a register's distance from the registers' mean arrival, at the corner where it is furthest
+proc register_offset {pin clock} {
+  set worst 0.0
+  foreach corner $::repair_corners {
+    set offset [expr {[pin_arrival $pin $corner] - [mean_arrival [register_clock_pins $clock] $corner]}]
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+set far_lines {}
+foreach clock {clk pclk} {
+  foreach pin [register_clock_pins $clock] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $port_move_slew_limit} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set root [clock_tree_root $net]
+    set box [$iterm getBBox]
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      set leaf_net [[$leaf findITerm Y] getNet]
+      if {$leaf_net eq $net || [clock_tree_root $leaf_net] ne $root} {
+        continue
+      }
+      set location [$leaf getLocation]
+      set distance [expr {abs([lindex $location 0] - [$box xMin]) + abs([lindex $location 1] - [$box yMin])}]
+      if {$distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      lappend far_lines [format "%s %.1f ps, no other leaf of its tree" $name $slew]
+      continue
+    }
+    set before_worst [worst_port_offset]
+    set before_offset [register_offset $pin $clock]
+    $iterm disconnect
+    $iterm connect $best
+    estimate_parasitics -placement
+    set trial [get_property $pin slew_max]
+    set leaf_slew [clock_net_slew $pin]
+    if {$trial <= $port_move_slew_limit && $leaf_slew <= $port_move_slew_limit
+        && [worst_port_offset] <= max($before_worst, $port_skew_target)
+        && [register_offset $pin $clock] <= max($before_offset, $port_skew_target)} {
+      lappend far_lines [format "%s %.1f to %.1f ps, moved from %s to %s (%.1f um away)" $name $slew $trial \
+        [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    } else {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      lappend far_lines [format "%s %.1f ps, left on %s: %.1f ps on %s" $name $slew [$net getName] $trial [$best getName]]
+    }
+  }
+}
+lappend far_lines "registers over the clock slew limit of $port_move_slew_limit ps at the worst corner loaded: [llength $far_lines]"
+set handle [open $out/reports/cts_far_registers.txt w]
+puts $handle [join $far_lines \n]
+close $handle
+puts [join $far_lines \n]
 detailed_placement
 estimate_parasitics -placement
 
