@@ -190,7 +190,7 @@ on ``5_0_tree.odb`` and ``5_4_eco.odb``); no stage after the tree judges registe
 It was the only register over 60 ps at SS after the tree stage (the next read 52.8 ps). The
 tree stage now moves such a register to the nearest leaf of the same tree that clocks
 registers alone, if the transition there and the register's and port registers' distance
-from the mean stay inside their limits (commit below this record's). A scratch run of the
+from the mean stay inside their limits (commit 60174af). A scratch run of the
 tree stage with it, on this build's placement (``/tmp`` folder, not kept)::
 
    u_crossbar.gen_column[0].u_column.north_wait[0]$_SDFF_PN0_/CLK 94.5 to 42.8 ps, moved from clknet_leaf_11_core_clk_regs to clknet_leaf_6_core_clk_regs (4.4 um away)

@@ -28,7 +28,10 @@ top_route_9, on the commits that each record names):
 - The setup misses came from the hold ECO routing the clock nets again in each pass,
   which moved partition 7's clock pin 9.5 ps after its choices were made; the ECO now
   keeps the clock nets' wires (commit 9fb6d09), which has not yet been taken through
-  sign-off. The clock transition miss needs a repair after the tree, not yet written.
+  sign-off. The tree stage now moves a register whose clock pin reads over the slew
+  limit to the nearest leaf of its tree (commit 60174af); a scratch run of the tree
+  stage took the missing pin from 94.5 to 42.8 ps at SS, and the stages after it have
+  not been run on it.
 - The own checks on that build pass (benches, four-state, scan shift through every
   chain at both levels, power windows, targets), except flat timing, which reads func
   setup -13.4 ps at SS: beside sign-off's misses, flat timing reads each partition input
