@@ -199,6 +199,15 @@ the record's description.
      - 0
      - 0 after five passes (route), seven and five (hold ECO passes)
      - 81.6% of the top's rows
+   * - top_route_10
+     - top
+     - hold ECO again on top_route_9's ECO database with the clock nets' wires kept, GDS, sign-off's timing, clock and electrical checks only
+     - -4.6 ps, 41 endpoints (sign-off); -4.9 ps (final report)
+     - -63.9 ps (sign-off); -72.9 ps (final report)
+     - -4.1 ps, shift mode at FF, 69 endpoints; -1.9 ps func at FF, 11 (sign-off)
+     - 0
+     - 0 after seven and seven passes (hold ECO passes)
+     - 81.6% of the top's rows
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of

@@ -27,8 +27,10 @@ top_route_9, on the commits that each record names):
   other check passes: drc, lvs, electrical, IR, port skew, outline and the goals.
 - The setup misses came from the hold ECO routing the clock nets again in each pass,
   which moved partition 7's clock pin 9.5 ps after its choices were made; the ECO now
-  keeps the clock nets' wires (commit 9fb6d09), which has not yet been taken through
-  sign-off. The tree stage now moves a register whose clock pin reads over the slew
+  keeps the clock nets' wires (commit 9fb6d09). Run top_route_10 took the hold ECO
+  again with it on the same database: sign-off's timing then reads func setup -4.6 ps
+  at SS (41 endpoints) and hold -1.9 ps (func) and -4.1 ps (shift) at FF on partition
+  4's inputs, so neither run closes timing. The tree stage now moves a register whose clock pin reads over the slew
   limit to the nearest leaf of its tree (commit 60174af); a scratch run of the tree
   stage took the missing pin from 94.5 to 42.8 ps at SS, and the stages after it have
   not been run on it.
