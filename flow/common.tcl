@@ -52,3 +52,20 @@ proc check_supplies {} {
 proc write_checkpoint {name} {
   write_db $::out/$name.odb
 }
+
+# the pins over their transition limit, as report_check_types lists them
+proc slew_violator_pins {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "the slew report names $name, which is no pin"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}

@@ -72,7 +72,7 @@ $(eval $(call stamp_at,$(TOP_BUILD)/shift,$(TOP_BUILD)/5_0_tree.odb flow/top/shi
 $(eval $(call stamp_at,$(TOP_BUILD)/grt,$(TOP_BUILD)/5_1_cts.odb flow/top/global_route.tcl $(call TOP_TIMING,route)))
 $(eval $(call stamp_at,$(TOP_BUILD)/route,$(TOP_BUILD)/5_2_grt.odb flow/top/route.tcl $(call top_session,route)))
 $(eval $(call stamp_at,$(TOP_BUILD)/eco,$(TOP_BUILD)/5_3_route.odb flow/top/eco.tcl flow/top/eco_apply.tcl $(call TOP_TIMING,finish)))
-$(eval $(call stamp_at,$(TOP_BUILD)/hold,$(TOP_BUILD)/5_4_eco.odb $(wildcard flow/top/hold_*.tcl) flow/top/shift_constraints.tcl \
+$(eval $(call stamp_at,$(TOP_BUILD)/hold,$(TOP_BUILD)/5_4_eco.odb $(wildcard flow/top/hold_*.tcl) flow/top/hold_eco.sh flow/top/shift_constraints.tcl \
   constraints/$(TOP_LEVEL).shift.sdc $(PARTITION_VIEWS)/arf_partition_tt.lib $(call TOP_TIMING,finish)))
 $(eval $(call stamp_at,$(TOP_BUILD)/finish,$(TOP_BUILD)/5_5_hold.odb flow/top/finish.tcl $(call TOP_TIMING,finish)))
 $(eval $(call stamp_at,$(TOP_BUILD)/gds,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(PARTITION_BUILD)/6_final.gds))
@@ -122,21 +122,12 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/eco.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/eco_apply.tcl > $(TOP_LOGS)/eco_apply.log 2>&1 || { tail -n 20 $(TOP_LOGS)/eco_apply.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/eco_summary.txt
 
-# the hold ECO: a shift-mode table, the delay cells chosen in the functional mode, and a session that
-# puts them on the routed database and routes their nets (flow/top/hold_*.tcl)
-# in passes (hold_eco_passes in flow/settings/cleburne_arf/finish.tcl); the last pass writes 5_5_hold.odb
+# the hold ECO: each corner's tables and options in sessions of their own, the choice over the corners,
+# and a session that puts the cells on the routed database and routes their nets, in passes
+# (flow/top/hold_eco.sh); the last pass writes 5_5_hold.odb
 $(TOP_BUILD)/5_5_hold.odb: $(TOP_BUILD)/hold.hash
 	@mkdir -p $(TOP_LOGS)
-	rm -f $@
-	pass=1; while [ ! -f $@ ]; do \
-	  [ $$pass -le 9 ] || { echo "hold ECO: no pass wrote $@"; exit 1; }; \
-	  for session in table choose insert; do \
-	    log=$(TOP_LOGS)/hold_$${session}_p$$pass.log; \
-	    HOLD_PASS=$$pass $(TOP_ENV) $(OPENROAD) flow/top/hold_$$session.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
-	  done; \
-	  cat $(TOP_BUILD)/reports/hold_eco_summary_p$$pass.txt $(TOP_BUILD)/reports/hold_eco_route_p$$pass.txt; \
-	  pass=$$((pass + 1)); \
-	done
+	$(TOP_ENV) OPENROAD="$(OPENROAD)" CORNERS="ss tt ff" flow/top/hold_eco.sh
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/finish.hash
 	@mkdir -p $(TOP_LOGS)

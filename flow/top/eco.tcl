@@ -114,16 +114,8 @@ set eco_hold [sta::worst_slack -min]
 set slew_before [sta::max_slew_violation_count]
 set slew_swaps 0
 for {set pass 0} {$pass < 3} {incr pass} {
-  tee -quiet -variable slew_report {report_check_types -max_slew -violators}
   set drivers {}
-  foreach line [split $slew_report \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "" || $pin eq "NULL"} {
-      error "the slew report names $name, which is no pin"
-    }
+  foreach pin [slew_violator_pins] {
     set net [get_nets -quiet -of_objects $pin]
     if {[get_property $pin direction] eq "output" || $net eq ""} {
       set outputs [list $pin]

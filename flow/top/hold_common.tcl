@@ -9,6 +9,30 @@ if {![info exists ::env(HOLD_PASS)] || ![string is integer -strict $::env(HOLD_P
 }
 set hold_pass $::env(HOLD_PASS)
 
+# The sessions that time the design load one corner each (HOLD_CORNER), as sign-off does. With
+# several corners loaded, the port budgets take one reference register for all of them, the one
+# nearest the mean arrival at every corner, where sign-off takes the register nearest the mean at
+# its own corner: run top_route_10's choice sessions, with SS, TT and FF loaded, read that register
+# 2.6 ps earlier at SS than sign-off did, and the chosen cells missed setup there by 4.6 ps.
+proc hold_session_corner {} {
+  if {![info exists ::env(HOLD_CORNER)] || $::env(HOLD_CORNER) ni $::hold_eco_corners} {
+    error "HOLD_CORNER must name one of the corners $::hold_eco_corners"
+  }
+  return $::env(HOLD_CORNER)
+}
+
+# a session that times one corner: the corner's libraries, the pass's database and its extraction.
+# Returns the corner.
+proc open_corner_session {} {
+  set corner [hold_session_corner]
+  uplevel #0 [list set repair_corners [list $corner]]
+  uplevel #0 {source flow/top/corners.tcl}
+  read_db [hold_input_db]
+  set_layers
+  read_spef -corner $corner [hold_file $::out spef spef]
+  return $corner
+}
+
 # the database that this pass starts from, and the checkpoint that it writes: the last pass writes
 # the stage's own
 proc hold_input_db {} {
@@ -27,6 +51,58 @@ proc hold_checkpoint {} {
 # a file of this pass: FOLDER/hold_eco_NAME_pPASS.EXTENSION
 proc hold_file {folder name {extension txt}} {
   return $folder/hold_eco_${name}_p$::hold_pass.$extension
+}
+
+# a table that each corner's session writes, one line a record, its fields split by tabs
+proc write_records {file records} {
+  set handle [open $file w]
+  foreach record $records {
+    puts $handle [join $record \t]
+  }
+  close $handle
+}
+proc read_records {file} {
+  set records {}
+  foreach line [read_lines $file] {
+    lappend records [split $line \t]
+  }
+  return $records
+}
+
+# the endpoints whose cells the pass chooses: {name {hold shift}}, the worst functional and
+# shift-mode hold slack over the corners' tables ('' where no corner lists the endpoint within
+# hold_eco_window of a miss). The functional sessions must reach the hold margin, and more where
+# shift mode reads less (hold_combine.tcl), so an endpoint is left alone only where both slacks
+# reach the margin: with functional hold H, shift hold S and margin m, the target is
+# m + max(0, H - S), which H reaches exactly when min(H, S) >= m.
+proc hold_endpoints {} {
+  set found {}
+  foreach corner $::hold_eco_corners {
+    foreach {mode file} [list func [hold_file $::out/reports func_$corner] shift [hold_file $::out/reports shift_$corner]] {
+      foreach record [read_records $file] {
+        lassign $record name slack
+        if {[llength $record] != 2 || ![string is double -strict $slack]} {
+          error "$file: cannot read '[join $record \t]'"
+        }
+        dict set found $name $mode [expr {[dict exists $found $name $mode] ? min($slack, [dict get $found $name $mode]) : $slack}]
+      }
+    }
+  }
+  set endpoints {}
+  foreach name [lsort [dict keys $found]] {
+    set hold [expr {[dict exists $found $name func] ? [dict get $found $name func] : ""}]
+    set shift [expr {[dict exists $found $name shift] ? [dict get $found $name shift] : ""}]
+    set least 1e9
+    foreach slack [list $hold $shift] {
+      if {$slack ne ""} {
+        set least [expr {min($least, $slack)}]
+      }
+    }
+    if {$least < $::hold_eco_hold_margin} {
+      dict set endpoints $name [list $hold $shift]
+    }
+  }
+  return $endpoints
 }
 
 # a delay cell's removal: the endpoint goes back on the net that it came from

@@ -1,20 +1,11 @@
-# hold ECO, first session of a pass: the shift-mode table, and the cells of the shift-only endpoints
-# OpenSTA times one mode a session, so the shift-mode hold slack of every endpoint near a miss is
-# written here, and the functional session that chooses the cells (hold_choose.tcl) reads it.
+# hold ECO, a corner's shift-mode session: the shift-mode table, and the delay cells tried on the
+# shift-only endpoints
+# OpenSTA times one mode a session, so the shift-mode hold slack of every endpoint near a miss at
+# this corner (HOLD_CORNER) is written here, for the session that chooses the cells
+# (hold_combine.tcl).
 source flow/common.tcl
-set repair_corners $hold_eco_corners
-source flow/top/corners.tcl
 source flow/top/hold_common.tcl
-read_db [hold_input_db]
-set_layers
-
-# extracted parasitics, which the functional session reads too
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef [hold_file $out spef spef]
-foreach corner $repair_corners {
-  read_spef -corner $corner [hold_file $out spef spef]
-}
+set corner [open_corner_session]
 
 # scan_clk's input buffer as the ECO leaves it (flow/settings/cleburne_arf/finish.tcl)
 set buffer [scan_clock_input_buffer]
@@ -24,28 +15,26 @@ $buffer swapMaster [[ord::get_db] findMaster $scan_clock_input_cell]
 set ::clock_tree_built 1
 source flow/top/shift_constraints.tcl
 
-set count 0
 set table {}
-set handle [open [hold_file $out/reports shift] w]
 foreach path [find_timing_paths -path_delay min -slack_max $hold_eco_window -group_path_count 1000000 -endpoint_path_count 1] {
-  set name [get_full_name [get_property $path endpoint]]
-  set slack [get_property $path slack]
-  dict set table $name $slack
-  puts $handle "$name [format %.2f $slack]"
-  incr count
+  dict set table [get_full_name [get_property $path endpoint]] [get_property $path slack]
 }
-close $handle
-puts "hold_table: $count shift-mode endpoints within $hold_eco_window ps of a hold miss, worst [format %.2f [sta::worst_slack -min]] ps"
+set records {}
+dict for {name slack} $table {
+  lappend records [list $name [format %.4f $slack]]
+}
+write_records [hold_file $out/reports shift_$corner] $records
+puts "hold_table: $corner: [dict size $table] shift-mode endpoints within $hold_eco_window ps of a hold miss, worst [format %.2f [sta::worst_slack -min]] ps"
 
 # A scan flop's scan input is timed in shift mode only: the functional mode holds scan_en low, so
-# the functional session sees no path to it and cannot choose its cell. Run top_route_7 left one
-# such pin 4.9 ps short of hold at SS. Each scan input short of the hold margin here takes the first
-# delay cell in order of delay that brings it to the margin at every corner; its setup in shift has
-# the whole shift period.
-set choices {}
-set short {}
+# the functional sessions see no path to it and cannot choose its cell. Run top_route_7 left one
+# such pin 4.9 ps short of hold at SS. Each scan input in the table is tried here with each delay
+# cell in order of delay, and hold_combine.tcl gives a pin short of the hold margin the first cell
+# that brings it to the margin at every corner; its setup in shift has the whole shift period.
+set records {}
+set count 0
 dict for {name slack} $table {
-  if {$slack >= $hold_eco_hold_margin || ![regexp {/SI$} $name]} {
+  if {![regexp {/SI$} $name]} {
     continue
   }
   set pin [sta::find_pin $name]
@@ -54,31 +43,18 @@ dict for {name slack} $table {
     continue
   }
   lassign [pin_location $iterm] x y
+  lappend records [list P $name [format %.3f $x] [format %.3f $y]]
   set inst [insert_delay_cell $pin [lindex $hold_eco_cells 0] $x $y]
-  set chosen ""
   foreach cell $hold_eco_cells {
     $inst swapMaster [[ord::get_db] findMaster $cell]
     set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
-    set new_slack [get_property $paths slack]
-    if {$new_slack >= $hold_eco_hold_margin} {
-      set chosen $cell
-      break
+    if {![llength $paths]} {
+      error "$name: no shift-mode hold path with a delay cell"
     }
+    lappend records [list O $name $cell [format %.4f [get_property $paths slack]]]
   }
   remove_delay_cell $inst $iterm
-  if {$chosen eq ""} {
-    lappend short "$name [format %.2f $slack] to [format %.2f $new_slack] with [lindex $hold_eco_cells end]"
-    set chosen [lindex $hold_eco_cells end]
-  }
-  lappend choices [list $name $chosen $x $y]
-  puts "hold_table: $name shift hold [format %.2f $slack] ps takes $chosen, [format %.2f $new_slack] ps"
+  incr count
 }
-set handle [open [hold_file $out shift_cells] w]
-foreach choice $choices {
-  puts $handle [join $choice " "]
-}
-close $handle
-foreach line $short {
-  puts "hold_table: short of the margin: $line"
-}
-puts "hold_table: [llength $choices] shift-only scan inputs take a delay cell"
+write_records [hold_file $out shift_options_$corner] $records
+puts "hold_table: $corner: $count scan inputs tried with each delay cell"

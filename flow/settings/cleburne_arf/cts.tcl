@@ -31,8 +31,16 @@ set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUF
 # LVT and RVT, BUFx3 in RVT) left 72 to 106 ps of transition at SS and 46 to 68 ps at TT there,
 # against sign-off's clock limit of 60 ps at TT and the 20 ps at which the partition's view writes
 # its clock tree paths and output arcs; on partition 4's pin a BUFx6f in SLVT gave 28 ps at SS and
-# 16 ps at FF (scratch session on the tree's database)
-set clock_pin_driver BUFx6f_ASAP7_75t_SL
+# 16 ps at FF (scratch session on the tree's database).
+# The driver is RVT: sign-off times each tensor input's setup at SS and its hold at FF, so a pin that
+# comes later after the registers' mean at SS than at FF has the wider window, and RVT slows more
+# from FF to SS than SLVT. With the SLVT driver, the tree of run top_route_11 put partition 4's pin
+# 44.4 ps after the mean (view insertion counted) at SS and 37.0 ps at FF, a difference of 7.4 ps
+# (10.0 to 16.1 ps on the others), and its tensor write inputs could not meet both margins in the
+# hold ECO; the RVT driver took partition 4 to 55.4 and 40.4 ps and every pin's difference up by
+# 7.7 to 8.5 ps, the LVT one by about 2.5 ps (scratch session on that tree, placement parasitics,
+# before the trims took the mean offset back to the lead)
+set clock_pin_driver BUFx6f_ASAP7_75t_R
 # a late pin's driving leaf buffer is tried at these sizes, while the pins' total distance from
 # their targets falls
 set clock_trim_upsize_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL}
