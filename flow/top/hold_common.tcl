@@ -165,32 +165,6 @@ proc scan_clock_input_buffer {} {
   return $inst
 }
 
-# a table of lines 'endpoint value ...', read into a dictionary of lists. Endpoint names carry
-# backslashes, so each line is split at its spaces from the end.
-proc read_hold_table {file columns} {
-  set table {}
-  set handle [open $file]
-  foreach line [split [string trim [read $handle]] \n] {
-    if {$line eq ""} {
-      continue
-    }
-    set fields [split $line " "]
-    if {[llength $fields] < $columns + 1} {
-      error "$file: cannot read '$line'"
-    }
-    set name [join [lrange $fields 0 end-$columns] " "]
-    set values [lrange $fields end-[expr {$columns - 1}] end]
-    foreach value $values {
-      if {![string is double -strict $value]} {
-        error "$file: cannot read '$line'"
-      }
-    }
-    dict set table $name $values
-  }
-  close $handle
-  return $table
-}
-
 # the non-empty lines of a list that an earlier session wrote
 proc read_lines {file} {
   set handle [open $file]
