@@ -675,10 +675,17 @@ setup by up to 25.6 ps while keeping 17 to 33 ps of hold at FF. The top's tree n
 clocks each partition 32 ps after the mean of the top's registers (averaged over SS
 and FF), which moves that hold margin into setup, and the tensor write inputs take
 their hold delay out of their own setup: the hold ECO on the routed top
-(``flow/top/hold_choose.tcl``) puts an SLVT delay cell before each partition pin near a
+(``flow/top/hold_eco.sh``) puts an SLVT delay cell before each partition pin near a
 hold miss, sized at SS, TT and FF with the shift mode's lesser hold counted, and may take
 the pin's own buffers to SLVT, since a delay costs about twice as much setup at SS as it
-gives hold at FF. It runs in two passes. The second measures both modes again on the
+gives hold at FF. Each corner is timed in a session of its own, as sign-off times it:
+with several corners loaded, the port budgets count from one reference register for all
+of them, the one nearest the mean at every corner, where sign-off takes the register
+nearest the mean at its own corner (in run top_route_10 the three-corner choice read
+that register 2.6 ps earlier at SS, and its cells missed setup by 4.6 ps). A session a
+corner tries every option of every endpoint, and the choice takes each option's worst
+over the corners. Setup keeps 6 ps and hold 2 ps: the 4 ps more on setup is what flat
+timing reads worse at a tensor input than sign-off (see below). It runs in two passes. The second measures both modes again on the
 first pass's routed database, may replace the first pass's cell or add a second one
 after it, and lets a pin with little window share it between setup and shift hold down
 to a setup floor of 0 ps. An option that adds a cell counts its setup 2 ps lower, for
@@ -691,10 +698,16 @@ have the least window: in run top_route_9 they missed shift hold by 2.0 ps at FF
 project's flat timing run of the whole macro checks it, with the port budgets counted
 from the top's own registers as in sign-off.
 
-Each partition's clock pin is driven by a BUFx6f in SLVT of its own at the pin, with the
-delay buffers that trim its arrival before it, so that the pin sees about 28 ps of
-transition at SS (run top_route_9) rather than the 72 to 106 ps that the trim buffers
-gave when they drove the pin themselves.
+Each partition's clock pin is driven by a BUFx6f of its own at the pin, with the
+delay buffers that trim its arrival before it, so that the pin sees 27.5 ps (SLVT, run
+top_route_9) to 38.6 ps (RVT, run top_route_11) of transition at SS rather than the 72
+to 106 ps that the trim buffers gave when they drove the pin themselves. The driver is
+RVT, which slows more from FF to SS than SLVT: the pin then comes later after the
+registers' mean at SS than at FF, which is the window between a tensor input's setup at
+SS and its hold at FF. On run top_route_11's tree, partition 4's pin came 44.4 ps after
+the mean at SS and 37.0 ps at FF with an SLVT driver, and 55.4 and 40.4 ps with an RVT
+one; every pin's difference grew by 7.7 to 8.5 ps (placement parasitics, before the
+trims).
 
 The partition's timing view (``flow/top/abstract.tcl``) is written from the routed
 partition at each corner in a session of its own. Each input's setup and hold arcs are
@@ -711,6 +724,15 @@ kit's ``write_timing_model`` alone gives scalar arcs without the derates, which 
 the top's sign-off 11 to 20 ps more optimistic than flat timing on the tensor inputs,
 and blind to inputs that the top drove with over 100 ps of transition (run
 top_views_1).
+
+The view still gives the clock pin the partition's whole clock net as one lumped
+capacitance (12.0 fF, most of it the wire from the pin to the partition's root buffer).
+The top's pin driver takes longer into it than into the same net as resistance and
+capacitance in flat timing (21.9 against 18.2 ps on partition 7's pin in run
+top_route_9), so flat timing clocks the partition's registers about 4 ps earlier, and
+reads each tensor input's setup about 4 ps worse and its hold about as much better than
+sign-off. The top's hold ECO keeps that much more setup than hold. A root buffer at the
+partition's clock pin, which would leave the pin only a short wire, has not been tried.
 
 Floorplan
 ---------
