@@ -684,8 +684,9 @@ of them, the one nearest the mean at every corner, where sign-off takes the regi
 nearest the mean at its own corner (in run top_route_10 the three-corner choice read
 that register 2.6 ps earlier at SS, and its cells missed setup by 4.6 ps). A session a
 corner tries every option of every endpoint, and the choice takes each option's worst
-over the corners. Setup keeps 6 ps and hold 2 ps: the 4 ps more on setup is what flat
-timing reads worse at a tensor input than sign-off (see below). It runs in two passes. The second measures both modes again on the
+over the corners. Setup and hold each keep 2 ps, and setup 4 ps more where an option
+keeps both: that is what flat timing reads worse at a tensor input than sign-off (see
+below). Where no option keeps both margins, sign-off's margins alone are shared. It runs in two passes. The second measures both modes again on the
 first pass's routed database, may replace the first pass's cell or add a second one
 after it, and lets a pin with little window share it between setup and shift hold down
 to a setup floor of 0 ps. An option that adds a cell counts its setup 2 ps lower, for

@@ -119,15 +119,31 @@ proc option_slacks {name key} {
   return [list $hold $setup]
 }
 
-# the option with the largest lesser margin, of those that keep setup at the floor
+# the option with the largest lesser margin, of those that keep setup at the floor. Where some
+# options keep both margins, the one of them with the largest lesser margin once setup also keeps
+# the view's allowance (hold_eco_view_allowance) is taken; where none does, setup counts its
+# margin alone, so that a narrow window is shared between the margins that sign-off sees.
+proc option_score {option target allowance} {
+  lassign $option config cell extra hold setup
+  return [expr {min($hold - $target, $setup - $::hold_eco_setup_margin - $allowance)}]
+}
 proc best_option {options target floor} {
-  set best [lindex $options 0]
-  lassign $best config cell extra hold setup
-  set best_score [expr {min($hold - $target, $setup - $::hold_eco_setup_margin)}]
+  set allowance 0
   foreach option $options {
-    lassign $option config cell extra hold setup
-    set score [expr {min($hold - $target, $setup - $::hold_eco_setup_margin)}]
-    if {$setup >= $floor && $score > $best_score} {
+    if {[lindex $option 4] >= $floor && [option_score $option $target 0] >= 0} {
+      set allowance $::hold_eco_view_allowance
+      break
+    }
+  }
+  set best [lindex $options 0]
+  set best_score [option_score $best $target $allowance]
+  if {$allowance > 0 && [option_score $best $target 0] < 0} {
+    set best_score -1e9
+  }
+  foreach option $options {
+    set score [option_score $option $target $allowance]
+    if {[lindex $option 4] >= $floor && $score > $best_score \
+        && ($allowance == 0 || [option_score $option $target 0] >= 0)} {
       set best $option
       set best_score $score
     }
@@ -202,7 +218,7 @@ dict for {name slacks} $endpoints {
 
   # finer steps where no option meets both margins: the delay cell in LVT, or a second delay cell
   # between it and the endpoint
-  if {$fine && ($new_hold < $target || $new_setup < $hold_eco_setup_margin)} {
+  if {$fine && ($new_hold < $target || $new_setup < $hold_eco_setup_margin + $hold_eco_view_allowance)} {
     foreach config $configs {
       foreach cell $hold_eco_fine_cells {
         set trial [option $name $config $cell none]

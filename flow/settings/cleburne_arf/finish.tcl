@@ -50,12 +50,14 @@ set hold_eco_corners {ss tt ff}
 # 25.7 fF (run top_route_9, after the ECO stage)
 set hold_eco_slew_repeater BUFx6f_ASAP7_75t_SL
 set hold_eco_hold_margin 2
-# Setup keeps 4 ps more than hold: the partition's view gives its clock pin the clock net's whole
-# capacitance, and the top's pin driver takes longer into it than into the net's resistance and
-# capacitance in flat timing, so flat timing clocks the partition's registers earlier and reads each
-# tensor input's setup about 4 ps worse than sign-off does (run top_route_9: 21.9 against 18.2 ps of
-# driver delay on partition 7's pin, the clock 3.9 ps earlier at the root buffer)
-set hold_eco_setup_margin 6
+set hold_eco_setup_margin 2
+# Where the window allows, setup keeps this much more (ps): the partition's view gives its clock pin
+# the clock net's whole capacitance, and the top's pin driver takes longer into it than into the
+# net's resistance and capacitance in flat timing, so flat timing clocks the partition's registers
+# earlier and reads each tensor input's setup about 4 ps worse than sign-off does (run top_route_9:
+# 21.9 against 18.2 ps of driver delay on partition 7's pin, the clock 3.9 ps earlier at the root
+# buffer). Where no option keeps both margins, sign-off's margins alone are shared.
+set hold_eco_view_allowance 4
 # endpoints within this much of a hold miss in either mode are read from the sessions
 set hold_eco_window 10
 # scan_clk's input buffer drove its 27 fF at 83 ps of slew in run top_route_6, and every register's
