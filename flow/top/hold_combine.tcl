@@ -83,7 +83,7 @@ dict for {name tried} $shift_tried {
   if {![dict exists $endpoints $name]} {
     continue
   }
-  lassign [dict get $endpoints $name] hold shift
+  lassign [dict get $endpoints $name] hold shift setup
   if {$shift eq "" || $shift >= $hold_eco_hold_margin} {
     continue
   }
@@ -185,7 +185,7 @@ dict for {name slacks} $endpoints {
   if {$shift ne ""} {
     set target [expr {$target + max(0.0, $hold - $shift)}]
   }
-  if {$hold >= $target} {
+  if {$hold >= $target && $setup >= $hold_eco_setup_margin + $hold_eco_view_allowance} {
     continue
   }
   # options: the buffers before the endpoint as they are, or all in one threshold voltage of the

@@ -69,16 +69,17 @@ proc read_records {file} {
   return $records
 }
 
-# the endpoints whose cells the pass chooses: {name {hold shift}}, the worst functional and
-# shift-mode hold slack over the corners' tables ('' where no corner lists the endpoint within
-# hold_eco_window of a miss). The functional sessions must reach the hold margin, and more where
-# shift mode reads less (hold_combine.tcl), so an endpoint is left alone only where both slacks
-# reach the margin: with functional hold H, shift hold S and margin m, the target is
-# m + max(0, H - S), which H reaches exactly when min(H, S) >= m.
+# the endpoints whose cells the pass chooses: {name {hold shift setup}}, the worst functional and
+# shift-mode hold slack and the worst setup slack over the corners' tables ('' where no corner lists
+# the endpoint). The functional sessions must reach the hold margin, and more where shift mode reads
+# less (hold_combine.tcl): with functional hold H, shift hold S and margin m, the target is
+# m + max(0, H - S), which H reaches exactly when min(H, S) >= m. An endpoint is left alone where
+# both hold slacks reach the margin and setup reaches its margin and the view's allowance.
 proc hold_endpoints {} {
   set found {}
   foreach corner $::hold_eco_corners {
-    foreach {mode file} [list func [hold_file $::out/reports func_$corner] shift [hold_file $::out/reports shift_$corner]] {
+    foreach mode {func shift setup} {
+      set file [hold_file $::out/reports ${mode}_$corner]
       foreach record [read_records $file] {
         lassign $record name slack
         if {[llength $record] != 2 || ![string is double -strict $slack]} {
@@ -90,16 +91,19 @@ proc hold_endpoints {} {
   }
   set endpoints {}
   foreach name [lsort [dict keys $found]] {
-    set hold [expr {[dict exists $found $name func] ? [dict get $found $name func] : ""}]
-    set shift [expr {[dict exists $found $name shift] ? [dict get $found $name shift] : ""}]
+    set slacks {}
+    foreach mode {func shift setup} {
+      lappend slacks [expr {[dict exists $found $name $mode] ? [dict get $found $name $mode] : ""}]
+    }
+    lassign $slacks hold shift setup
     set least 1e9
     foreach slack [list $hold $shift] {
       if {$slack ne ""} {
         set least [expr {min($least, $slack)}]
       }
     }
-    if {$least < $::hold_eco_hold_margin} {
-      dict set endpoints $name [list $hold $shift]
+    if {$least < $::hold_eco_hold_margin || $setup ne ""} {
+      dict set endpoints $name $slacks
     }
   }
   return $endpoints
