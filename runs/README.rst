@@ -208,6 +208,24 @@ the record's description.
      - 0
      - 0 after seven and seven passes (hold ECO passes)
      - 81.6% of the top's rows
+   * - partition_port_buffer_1
+     - partition
+     - scratch build with a clock port buffer (uncommitted edit, 4 threads), whole sign-off: SIGNOFF PASS
+     - +8.0 ps (final report), +8.2 ps (sign-off)
+     - 0
+     - +4.7 ps (sign-off)
+     - 0
+     - 0
+     - 51.9% at the route stage
+   * - top_route_11
+     - top
+     - tree to GDS (RVT pin drivers, far-register move, hold ECO a corner a session with setup endpoints), whole sign-off: SIGNOFF PASS; own checks pass but flat timing (-4.3 ps, 10 endpoints)
+     - +0.66 ps (sign-off); +3.7 ps (final report)
+     - 0
+     - +1.38 ps (sign-off, both modes)
+     - 0
+     - 0 after seven and seven passes (hold ECO passes)
+     - 81.5% of the top's rows
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of

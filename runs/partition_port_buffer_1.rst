@@ -1,5 +1,5 @@
 partition_port_buffer_1: a clock port buffer in the partition, tried in a scratch build
-======================================================================================
+=======================================================================================
 
 Flat timing reads each tensor input of a partition about 4 ps worse than the top's
 sign-off, since the partition's view gives its clock pin the port net's whole capacitance

@@ -9,65 +9,60 @@ tiles between the partitions and the vector register file through a collector
 crossbar and a transposer, tracks the ownership of the 24 tiles in a hazard
 scoreboard, and has an APB register block.
 
-![Top level after detailed routing](runs/top_route_9.png)
+![Top level after detailed routing](runs/top_route_11.png)
 
 ## Status
 
-The macro is not signed off, and release 1.0 has not been made. Both levels were last
-built from an empty build folder, stage by stage with `make` (runs partition_route_5 and
-top_route_9, on the commits that each record names):
+Release 1.0 has not been made, and the macro is not declared signed off until one `make
+signoff` from an empty build folder passes and flat timing is met. The partition was last built from an empty build folder
+(run partition_route_5) and the top from its tree stage on that partition's views (run
+top_route_11, commits up to d4f1117; its stages before the tree are run top_route_9's):
 
-- The partition repeats run partition_route_4 figure for figure and its whole sign-off
-  run ends in `SIGNOFF PASS` at 51.8% utilization. Its timing views now index each
-  input's setup and hold over the transition at its clock pin as well as the input's.
-- The top's whole sign-off run ends in `SIGNOFF FAIL`: one register's clock pin reads
-  119.7 ps of transition at TT against 60 (the tree builder hung it on a leaf 103 um
-  away), functional setup misses by 9.5 ps at SS on 285 tensor write inputs of
-  partitions 7 and 3, and shift-mode hold by 2.0 ps at FF on 16 of partition 4's. Every
-  other check passes: drc, lvs, electrical, IR, port skew, outline and the goals.
-- The setup misses came from the hold ECO routing the clock nets again in each pass,
-  which moved partition 7's clock pin 9.5 ps after its choices were made; the ECO now
-  keeps the clock nets' wires (commit 9fb6d09). Run top_route_10 took the hold ECO
-  again with it on the same database: sign-off's timing then reads func setup -4.6 ps
-  at SS (41 endpoints) and hold -1.9 ps (func) and -4.1 ps (shift) at FF on partition
-  4's inputs, so neither run closes timing. The tree stage now moves a register whose clock pin reads over the slew
-  limit to the nearest leaf of its tree (commit 60174af); a scratch run of the tree
-  stage took the missing pin from 94.5 to 42.8 ps at SS, and the stages after it have
-  not been run on it.
-- The own checks on that build pass (benches, four-state, scan shift through every
-  chain at both levels, power windows, targets), except flat timing, which reads func
-  setup -13.4 ps at SS: beside sign-off's misses, flat timing reads each partition input
-  about 4 ps worse than the view, since the top's driver of a partition clock pin sees
-  the partition's clock wire as a lumped capacitance in the view.
+- The partition's whole sign-off run ends in `SIGNOFF PASS` at 51.8% utilization
+  (partition_route_5).
+- The top's whole sign-off run on top_route_11 ends in `SIGNOFF PASS` (setup +0.66 ps at SS,
+  hold +1.38 ps at FF, clock slew 47.5 ps at TT, port skew 42.9 ps, outline 67,615 um2), and
+  `runs/signoff.csv` holds its figures. Both levels therefore pass sign-off on this build.
+- The top's hold ECO now times one corner a session, as sign-off does: with several corners
+  loaded, the port budgets count from one reference register for all of them, and run
+  top_route_10's choice had read setup 4.6 ps better at SS than sign-off. The ECO also takes
+  the endpoints that are short of setup at any corner. Each partition clock pin has an RVT
+  driver.
+- Not yet met: `make signoff` from an empty build folder on one commit, which issue 9 asks
+  for; this build was made stage by stage, and two stamps were rewritten by hand (run
+  top_route_11, build notes). The own checks pass on it except flat timing, which reads func
+  setup -4.3 ps at SS on 10 partition inputs, where the partition's view lumps its clock net at
+  the pin; a clock port buffer in the partition (run partition_port_buffer_1) is the fix, not
+  yet taken. The hand-off views were not built from this build, and the top's workload IR was
+  not run on it.
 
-Every miss stands in `signoff/pending`. The hand-off views were last built from run
-top_route_8 and have not been built again from this build. The figures below come from
-the runs named in the table and recorded in `runs/`.
+Every open item stands in `signoff/pending`. The figures below come from the runs named in
+the table and recorded in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +7.6 ps, hold +4.3 ps (sign-off) | partition_route_5 |
-| Core clock, top, routed | 943 ps at SS, hold at FF | WNS -9.5 ps (285 endpoints); hold -2.0 ps in shift mode at FF (16 endpoints), +1.8 ps functional | top_route_9 |
+| Core clock, top, routed | 943 ps at SS, hold at FF | WNS +0.66 ps, hold +1.38 ps (sign-off, both modes) | top_route_11 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
 | Partition utilization | 52% +- 0.5 | 51.8% after routing | partition_route_5 |
-| Macro outline | 68,000 um2 at most | 67,615 um2 (358.8 x 188.5 um) | top_route_9 |
-| Clock slew at registers | 60 ps at TT | 119.7 ps on one register, the others under 60 | top_route_9 |
-| Port register skew | 47.2 ps | 34.3 ps at SS | top_route_9 |
-| Channels between partitions | 12 um at most | 2.16 um | top_route_9 (make check-targets) |
-| Spine height | 24.29 um derived minimum | 24.30 um | top_route_9 (make check-targets) |
-| SLVT share | 35% of cells at most | 2.4% of the macro's cells (4,034 of 169,156) | top_route_9 (make check-targets on the final netlists) |
-| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | top_route_9 (make check-targets) |
-| Idle power | 15% of full load at most | 7.4% (5.77 of 78.41 mW at TT) | top_route_9 (power windows on the final netlists and parasitics) |
-| Quarter-load power | 38% of full load at most | 25.1% (19.67 of 78.41 mW at TT) | top_route_9 |
+| Macro outline | 68,000 um2 at most | 67,615 um2 (358.8 x 188.5 um) | top_route_11 |
+| Clock slew at registers | 60 ps at TT | 47.5 ps | top_route_11 |
+| Port register skew | 47.2 ps | 42.9 ps | top_route_11 |
+| Channels between partitions | 12 um at most | 2.16 um | top_route_11 (make check-targets) |
+| Spine height | 24.29 um derived minimum | 24.30 um | top_route_11 (make check-targets) |
+| SLVT share | 35% of cells at most | 2.0% of the macro's cells (3,427 of 168,493) | top_route_11 (make check-targets on the final netlists) |
+| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | top_route_11 (make check-targets) |
+| Idle power | 15% of full load at most | 7.4% (5.76 of 78.17 mW at TT) | top_route_11 (power windows on the final netlists and parasitics) |
+| Quarter-load power | 38% of full load at most | 25.1% (19.65 of 78.17 mW at TT) | top_route_11 |
 | Static IR drop, partition | 0.4% at full load | 0.19% | partition_route_5 |
-| Static IR drop, top | 2.0% at full load | 1.03% on VDD, 1.15% on VSS | top_route_9 |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.53% on VDD, 1.68% on VSS (1.03% + 0.19%, 1.15% + 0.19%, times 1.25) | top_route_9 (make check-targets) |
+| Static IR drop, top | 2.0% at full load | 1.01% on VDD, 1.15% on VSS | top_route_11 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.49% on VDD, 1.68% on VSS (1.01% + 0.19%, 1.15% + 0.19%, times 1.25) | top_route_11 (make check-targets) |
 
 The power of each workload by level and group at TT, SS and FF, and the IR drop of each
 workload at both levels, are in the specification's power plan from run
-checks_top_route_8; they have not been measured again on run top_route_9.
+checks_top_route_8; they have not been measured again on runs top_route_9 or top_route_11.
 
 RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
 to `rtl/` names in its commit the report, review finding or failing test behind it.
