@@ -138,10 +138,25 @@ Own checks (on sign-off's netlists and parasitics)
   +1.1 ps on partition 3's ``scan_in`` and +2 to +5 ps on the others), against -13.4 ps on 735
   endpoints in run top_route_9. The cause stands: the view lumps the partition's clock net at its
   pin (run partition_port_buffer_1 tried the fix in the partition).
-- Not run on this build: the partition and gating benches (RTL only, unchanged), the hand-off
-  views (``make top-views`` was started beside sign-off and stopped, since it slowed sign-off on
-  a loaded machine), and the workload IR of the top (``scripts/workload_ir.sh``); the
-  partition's workload IR ran and passed (``build/signoff/arf_partition.idle`` and
-  ``.quarter``).
+- Workload IR (``scripts/workload_ir.sh``, sign-off's bench, power and IR checks over each
+  window with an ``--out`` of their own; at the top each partition counts with its own run's
+  power over the same window): workload_ir PASS at both levels. Figures from each run's
+  ``report.json``:
+
+  ============  ============  ==============  ================
+  level         window        power (mW)      IR drop (worst)
+  ============  ============  ==============  ================
+  partition     idle          0.349           0.12%
+  partition     quarter       6.912           0.19%
+  top           idle          5.786           0.33%
+  top           quarter       59.293          0.82%
+  ============  ============  ==============  ================
+
+  The power column is sign-off's own figure over each window, not the power windows check's
+  (which reads full load 78.17, idle 5.76 and quarter load 19.65 mW at TT); the two were not
+  reconciled in this run.
+- Not run on this build: the partition and gating benches (RTL only, unchanged) and the
+  hand-off views (``make top-views`` was started beside sign-off and stopped, since it slowed
+  sign-off on a loaded machine).
 
 .. image:: top_route_11.png

@@ -33,8 +33,8 @@ top_route_11, commits up to d4f1117; its stages before the tree are run top_rout
   top_route_11, build notes). The own checks pass on it except flat timing, which reads func
   setup -4.3 ps at SS on 10 partition inputs, where the partition's view lumps its clock net at
   the pin; a clock port buffer in the partition (run partition_port_buffer_1) is the fix, not
-  yet taken. The hand-off views were not built from this build, and the top's workload IR was
-  not run on it.
+  yet taken. The hand-off views were not built from this build; the workload IR runs of both
+  levels pass on it (run top_route_11).
 
 Every open item stands in `signoff/pending`. The figures below come from the runs named in
 the table and recorded in `runs/`.
