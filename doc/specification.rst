@@ -726,14 +726,20 @@ the top's sign-off 11 to 20 ps more optimistic than flat timing on the tensor in
 and blind to inputs that the top drove with over 100 ps of transition (run
 top_views_1).
 
-The view still gives the clock pin the partition's whole clock net as one lumped
-capacitance (12.0 fF, most of it the wire from the pin to the partition's root buffer).
-The top's pin driver takes longer into it than into the same net as resistance and
-capacitance in flat timing (21.9 against 18.2 ps on partition 7's pin in run
-top_route_9), so flat timing clocks the partition's registers about 4 ps earlier, and
-reads each tensor input's setup about 4 ps worse and its hold about as much better than
-sign-off. The top's hold ECO keeps that much more setup than hold. A root buffer at the
-partition's clock pin, which would leave the pin only a short wire, has not been tried.
+Up to run partition_route_5 the view gave the clock pin the partition's whole port net
+as one lumped capacitance (8.71 fF in that run, 12.0 fF before, most of it the wire from
+the pin to the partition's root buffer 52 um inside the block). The top's pin driver
+takes longer into a lumped load than into the same net as resistance and capacitance in
+flat timing (21.9 against 18.2 ps on partition 7's pin in run top_route_9), so flat
+timing clocked the partition's registers about 4 ps earlier and read each tensor input's
+setup about 4 ps worse than sign-off (run top_route_11: -4.3 ps on 10 inputs where
+sign-off read +0.7 ps). The partition's clock port therefore drives one BUFx16f (LVT)
+placed 2 um inside the port, after the tree and its trims, and that buffer drives every
+former load of the port (``flow/cts.tcl``, clock port buffer). The port net then reads
+0.26 fF, and the view's pin capacitance is the buffer's input pin (run
+partition_port_buffer_1, a scratch build at 4 threads: SIGNOFF PASS, setup +8.2 ps,
+hold +4.7 ps). The hold ECO still keeps 4 ps more setup than hold where an option keeps
+both margins.
 
 Floorplan
 ---------

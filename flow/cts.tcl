@@ -31,6 +31,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 trim_delay_chains clk $delay_trim
+
+# clock port buffer
+# the port drives one buffer beside it, so that the parent's driver sees that buffer's input and a
+# short wire as the port's load, rather than the wire to the root buffer in the middle of the block
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set clock_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend clock_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set port_box [[[ord::get_db_block] findBTerm clk] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set port_buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$clock_root_buffer] 0] -load_pins $clock_loads \
+  -location [list [expr {double([$port_box xMin]) / $dbu}] [expr {double([$port_box yMax]) / $dbu + 2.0}]] \
+  -buffer_name clock_port_buffer -net_name clock_port_net]
 detailed_placement
 
 # scan order by clock leaf

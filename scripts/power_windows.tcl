@@ -56,7 +56,7 @@ foreach cell [get_cells -hierarchical *] {
   set level [expr {[string match u_partition* $name] ? "partition" : "top"}]
   set leaf [lindex [split $name /] end]
   if {[string match ICG* [get_property $cell ref_name]] \
-      || [regexp {^(clkbuf_|clkload|delaybuf_|clock_trim_|clock_pin_driver_|port_clock_|scan_clock_)} $leaf]} {
+      || [regexp {^(clkbuf_|clkload|delaybuf_|clock_trim_|clock_pin_driver_|clock_port_buffer|port_clock_|scan_clock_)} $leaf]} {
     set group clock
   } elseif {[regexp {^u_partition[0-7]/half_rows\[[0-9]+\]\.data_q} $name]} {
     set group array
