@@ -114,10 +114,11 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.hash | $(KIT)/unpacked
 	@cat $(BUILD)/reports/final_summary.txt
 
 # sign-off
-# a whole run of the partition, from its own flow; it takes about an hour
+# a whole run of the partition, from its own flow; it takes about an hour. The run records its
+# figures in runs/signoff.csv, as does the top's (CI does not run either)
 signoff-partition:
 	$(MAKE) LEVEL=arf_partition finish
-	signoff run signoff/arf_partition.toml --out build/signoff/arf_partition
+	signoff run signoff/arf_partition.toml --out build/signoff/arf_partition --record
 
 # hand-off views
 # GDS, LEF, Liberty, netlist and SPEF of the level, from its final database
@@ -135,6 +136,7 @@ signoff:
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-top
 	$(MAKE) checks
+	$(MAKE) workload-ir
 
 # checks
 check-floorplan: $(BUILD)/4_place.odb

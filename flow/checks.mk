@@ -5,9 +5,15 @@
 CHECK_STAGE ?= signoff
 CHECK_CASES := build/checks/cases
 
-.PHONY: checks four-state-sim scan-shift-sim flat-timing power-windows check-targets check-cases partition-bench gating-bench
+.PHONY: workload-ir checks four-state-sim scan-shift-sim flat-timing power-windows check-targets check-cases partition-bench gating-bench
 
 checks: partition-bench gating-bench four-state-sim scan-shift-sim flat-timing power-windows check-targets
+
+# sign-off's power and IR checks over the idle and quarter-load windows, the partition first, since
+# the top counts each partition with the power of its own run over the same window
+workload-ir:
+	LEVEL=arf_partition scripts/workload_ir.sh
+	LEVEL=cleburne_arf scripts/workload_ir.sh
 
 # the partition's collector result at its own pins, which the macro's ports do not show
 partition-bench:

@@ -175,7 +175,7 @@ signoff-top:
 	$(MAKE) top-abstract top-gds ABSTRACT_SOURCE=6_final ABSTRACT_CLOCK=propagated
 	$(MAKE) top-bumps
 	$(MAKE) top-power-sources
-	signoff run signoff/$(TOP_LEVEL).toml --out build/signoff/$(TOP_LEVEL)
+	signoff run signoff/$(TOP_LEVEL).toml --out build/signoff/$(TOP_LEVEL) --record
 
 # hand-off
 # the views of both levels from the final databases and the sign-off runs of this build, gathered
