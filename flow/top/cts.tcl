@@ -288,11 +288,39 @@ proc data_setup_slack {pin} {
   }
   return $worst
 }
+# the partition pins' worst distance from their targets (the trims' measure, with the registers'
+# mean of the moment). A buffer that drives others may also drive the branch of a partition pin:
+# in run release_1 14 buffers moved, among them the two that drive the branches of partitions 0
+# to 3 and 5 to 7 (each found at the centre of its loads), and the pins, trimmed to within 4.1 ps
+# of their targets, ended the stage 12 ps early (partition 0) to 22 ps late (partition 2);
+# partitions 0 and 1's tensor inputs missed setup by 27 ps at global routing. A move stays only
+# while every pin stays within the trim tolerance, or within the worst distance before the moves.
+proc partition_worst_now {} {
+  sta::worst_slack_cmd max
+  set all [register_clock_pins clk]
+  set means_now {}
+  foreach corner $::repair_corners {
+    dict set means_now $corner [mean_arrival $all $corner]
+  }
+  set worst 0.0
+  foreach name $::partition_names {
+    set total 0.0
+    foreach corner $::repair_corners {
+      set arrival [expr {[pin_arrival [partition_pin $name] $corner] + [dict get $::insertions $corner]}]
+      set total [expr {$total + $arrival - [dict get $means_now $corner]}]
+    }
+    set worst [expr {max($worst, abs($total / [llength $::repair_corners] - $::partition_clock_lead))}]
+  }
+  return $worst
+}
 set port_names [port_registers]
 set port_pins [port_clock_pins]
 set start_worst [worst_port_offset]
 set worst $start_worst
+set partition_start [partition_worst_now]
+set partition_limit [expr {max($partition_start, $clock_trim_tolerance)}]
 set moved 0
+set kept_for_pins 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
     continue
@@ -318,16 +346,21 @@ foreach inst [$block getInsts] {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   estimate_parasitics -placement
   set trial [worst_port_offset]
-  if {$trial < $worst} {
+  if {$trial < $worst && [partition_worst_now] <= $partition_limit} {
     set worst $trial
     incr moved
   } else {
+    if {$trial < $worst} {
+      incr kept_for_pins
+    }
     $inst setLocation {*}$old
   }
 }
 estimate_parasitics -placement
 set port_lines [list [format "port registers %d, worst offset %.1f ps, %.1f ps after %d clock buffers moved" \
-  [llength $port_pins] $start_worst $worst $moved]]
+  [llength $port_pins] $start_worst $worst $moved] \
+  [format "partition pins' worst distance from target %.1f ps before the moves, %.1f ps after; %d moves not taken for the pins" \
+  $partition_start [partition_worst_now] $kept_for_pins]]
 
 set settled {}
 set delayed 0
