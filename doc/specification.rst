@@ -538,12 +538,17 @@ both modes. Only ``func`` and ``shift`` are timed.
 
 The partition clock pins sit at the middle of the inner edge of each partition. The
 top clock tree is balanced against the insertion delay that the timing views of the
-partitions give, with each partition's registers clocked 10 ps after the top's mean
-(the tensor inputs into a partition have less setup slack than its outputs). Port
+partitions give, with each partition's registers clocked 32 ps after the top's mean,
+averaged over SS and FF (the tensor inputs into a partition have less setup slack than
+its outputs); trim buffers bring each pin to within 5 ps of that target. Port
 registers are free-running, singly gated or doubly gated, and the tree must bring them
 all near the mean arrival at the ports to meet the skew window of sign-off: the tree
 stage moves wide-spread clock buffers to the middle of their loads, and clocks a late
-port register from one level higher in the tree (``flow/top/cts.tcl``).
+port register from one level higher in the tree (``flow/top/cts.tcl``). A move stays
+only if the partition pins stay at their trimmed targets: in run release_1 the moves of
+the two buffers that drive the branches of partitions 0 to 3 and 5 to 7 left the pins
+12 ps early to 22 ps late, and partitions 0 and 1's tensor inputs missed setup by 27 ps
+at global routing.
 
 In shift mode both clock muxes pass ``scan_clk``. During the whole shift the tester
 holds ``rst_n`` and ``presetn`` high, so both resets stay released and the reset

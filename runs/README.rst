@@ -226,6 +226,24 @@ the record's description.
      - 0
      - 0 after seven and seven passes (hold ECO passes)
      - 81.5% of the top's rows
+   * - release_1
+     - partition
+     - ``make signoff`` from an empty build folder (commit bc1c035, clock port buffer): partition flow, whole sign-off (SIGNOFF PASS, recorded) and release run (SIGNOFF PASS)
+     - +8.0 ps (final report), +8.2 ps (sign-off)
+     - 0
+     - +4.7 ps (sign-off)
+     - 0
+     - 0 after seven passes
+     - 3,069.5 um2 (51.9% at the route stage)
+   * - release_1
+     - top
+     - same run: tree to the hold ECO; the port-register step's buffer moves spread the partition pins; stopped in the hold ECO's first pass
+     - -27.3 ps (grt), -3.0 ps (ECO stage)
+     - -8,672 ps (grt)
+     - -18.6 ps (ECO stage)
+     - 0
+     - 0 after five passes
+     - 81.5% of the top's rows (grt)
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of
