@@ -6,8 +6,9 @@ compute unit, a hard macro in ASAP7 at 1.06 GHz. It is placed once per compute u
 between the vector register file (VRF) on its west side and eight tensor cores, four
 along its north edge and four along its south edge. Tensor core *N* connects to the
 ``tcN_*`` ports, which lie on the edge next to hardened partition ``u_partitionN``. The
-outline is about twice as wide as it is tall: 358.8 x 188.5 um in run top_route_8. The
-LEF gives the outline of each build.
+outline is about twice as wide as it is tall: 358.776 x 188.460 um (67,615 um2) in runs
+top_route_11, release_1 and release_2, since the floorplan sizes it from the partition's
+outline by query. The LEF gives the outline of each build.
 
 The ports and their cycle timing are specified in *Cleburne-ARF interface*, and the
 design in *Cleburne-ARF specification*. Measured figures of the views and the state of
@@ -118,6 +119,33 @@ Clocks
    * - ``scan_en``
      - static in each mode
      - high in scan shift, low in functional mode
+
+The clock arrivals at the port registers, from the whole sign-off run of run
+top_route_11 (the last top that passed it; the partition there has no clock port buffer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the port registers
+     - Worst port register from the mean
+   * - ``clk``
+     - SS, TT, FF
+     - 600.7, 451.2, 368.5 ps
+     - 36.6, 28.5, 25.9 ps (at most 47.2 ps)
+   * - ``pclk``
+     - SS, TT, FF
+     - 184.7, 131.9, 103.3 ps
+     - 1.0, 1.1, 1.2 ps
+   * - ``scan_clk`` (shift)
+     - SS, TT, FF
+     - 616.5, 465.1, 380.0 ps
+     - 42.9, 28.6, 25.8 ps
+
+The Liberty model carries the insertion delay of each clock to every port register; the
+port budgets below count from these means. The clock slew at the register clock pins is
+47.5 ps at TT in that run (at most 60 ps).
 
 Resets
 ------

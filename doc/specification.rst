@@ -885,8 +885,8 @@ The top takes the larger share because its path from alternating bumps through M
 M8 is the long one, while a partition drops a few tenths of a percent from its
 pins. The M8 and M9 straps are sized from the top's share. Sign-off checks each level
 against its share, and the project's target script reports the sum scaled to 1.25
-times full load. Run top_route_8 reads 1.00% (VDD) and 1.15% (VSS) at the top and
-run partition_route_4 0.19% on both rails in the partition: 1.49% and 1.68% at 1.25
+times full load. Run top_route_11 reads 1.01% (VDD) and 1.15% (VSS) at the top and
+run partition_route_5 0.19% on both rails in the partition: 1.49% and 1.68% at 1.25
 times full load.
 
 Power plan
@@ -929,10 +929,12 @@ flops are free-running, and at the top only control flops are. The shares are
 counted from the synthesized netlists.
 
 The figures below come from the final netlists of both levels with sign-off's
-parasitics (run checks_top_route_8, on the layout of run top_route_8). Standard-cell
-power is from the gate-level testbench run of each workload at TT, with SS and FF in
-parentheses. The clock tree is the clock gates and the tree's buffers, the array is the
-partitions' array flops.
+parasitics (``make power-windows`` on run top_route_11, whose partitions are run
+partition_route_5's). Standard-cell power is from the bench's run of each workload at
+TT, with SS and FF in parentheses. The clock tree is the clock gates and the tree's
+buffers, the array is the partitions' array flops. They have not been measured on a
+top built with the partition's clock port buffer (runs release_1 and release_2 reached
+no final top netlist).
 
 .. list-table:: Power by workload in mW
    :header-rows: 1
@@ -945,32 +947,34 @@ partitions' array flops.
      - Partition rest
      - Macro
    * - full load
-     - 4.28
-     - 14.05
+     - 4.31
+     - 13.39
      - 15.42
      - 7.02
-     - 38.01
-     - 78.78 (67.23, 103.25)
+     - 38.02
+     - 78.17 (66.56, 102.39)
    * - quarter load
-     - 2.54
-     - 1.61
+     - 2.59
+     - 1.38
      - 5.25
      - 1.55
-     - 8.87
-     - 19.83 (19.77, 25.74), 25.2%
+     - 8.88
+     - 19.65 (19.45, 25.49), 25.1%
    * - idle
-     - 2.54
-     - 0.43
+     - 2.59
+     - 0.38
      - 2.17
      - 0.07
      - 0.54
-     - 5.76 (8.34, 7.27), 7.3%
+     - 5.76 (8.19, 7.28), 7.4%
 
-Static IR drop is sign-off's own analysis over each workload's window (runs
-partition_route_4 and checks_top_route_8). The partition is
+Static IR drop is sign-off's own analysis over each workload's window
+(``scripts/workload_ir.sh``, runs partition_route_5 and top_route_11). The partition is
 measured busy in its own window, and at the top each of the eight instances counts with
-that power, so the quarter-load top figure is an upper bound (55.3 mW of partitions
-where the gate-level run reads 15.7 mW).
+that power, so the quarter-load top figure is an upper bound (59.3 mW in sign-off's
+quarter-load run of the top, where the bench's run of the whole macro reads 19.65 mW).
+On run release_1's partition, with the clock port buffer, the partition reads 0.19%
+(full and quarter load) and 0.12% (idle).
 
 .. list-table:: Static IR drop by workload
    :header-rows: 1
@@ -981,15 +985,15 @@ where the gate-level run reads 15.7 mW).
      - Both levels at 1.25 times
    * - full load
      - 0.19%
-     - 1.00% (VDD), 1.15% (VSS)
+     - 1.01% (VDD), 1.15% (VSS)
      - 1.49% (VDD), 1.68% (VSS)
    * - quarter load
-     - 0.19%
-     - 0.76% (VDD), 0.82% (VSS) at most
+     - 0.18% (VDD), 0.19% (VSS)
+     - 0.75% (VDD), 0.82% (VSS) at most
      -
    * - idle
-     - 0.12%
-     - 0.31% (VDD), 0.34% (VSS)
+     - 0.12% (VDD), 0.09% (VSS)
+     - 0.33% (VDD), 0.32% (VSS)
      -
 
 Verification

@@ -8,18 +8,18 @@ arf_partition,bench_idle_start_ns,143.017
 arf_partition,bench_quarter_end_ns,451.705
 arf_partition,bench_quarter_start_ns,74.105
 arf_partition,bench_tensor_accesses_per_cycle,2
-arf_partition,cell_area_um2,3038.28
+arf_partition,cell_area_um2,3040.38
 arf_partition,core_area_um2,5917.15
 arf_partition,die_area_um2,6254.12
 arf_partition,excepted_endpoints,0
 arf_partition,exceptions,2
-arf_partition,hold_slack_ns,0.004265
+arf_partition,hold_slack_ns,0.004711
 arf_partition,period_ns,0.943
-arf_partition,power_mw,7.69613
-arf_partition,setup_slack_ns,0.007558
+arf_partition,power_mw,7.71652
+arf_partition,setup_slack_ns,0.008192
 arf_partition,synth_cells,14440
 arf_partition,timed_endpoints,16392
-arf_partition,wire_length_um,177862
+arf_partition,wire_length_um,177854
 cleburne_arf,bench_drain_cycles_per_row,2
 cleburne_arf,bench_drain_latency_cycles,11
 cleburne_arf,bench_full_end_ns,478.137

@@ -13,40 +13,39 @@ scoreboard, and has an APB register block.
 
 ## Status
 
-Release 1.0 has not been made, and the macro is not declared signed off until one `make
-signoff` from an empty build folder passes and flat timing is met. The partition was last built from an empty build folder
-(run partition_route_5) and the top from its tree stage on that partition's views (run
-top_route_11, commits up to d4f1117; its stages before the tree are run top_route_9's):
+Release 1.0 has not been made, and the macro is not signed off on the flow of this commit:
+`make signoff` from an empty build folder has not yet run to its end on one commit, and flat
+timing has not been measured on a top built with the partition's clock port buffer.
 
-- The partition's whole sign-off run ends in `SIGNOFF PASS` at 51.8% utilization
-  (partition_route_5).
-- The top's whole sign-off run on top_route_11 ends in `SIGNOFF PASS` (setup +0.66 ps at SS,
-  hold +1.38 ps at FF, clock slew 47.5 ps at TT, port skew 42.9 ps, outline 67,615 um2), and
-  `runs/signoff.csv` holds its figures. Both levels therefore pass sign-off on this build.
-- The top's hold ECO now times one corner a session, as sign-off does: with several corners
-  loaded, the port budgets count from one reference register for all of them, and run
-  top_route_10's choice had read setup 4.6 ps better at SS than sign-off. The ECO also takes
-  the endpoints that are short of setup at any corner. Each partition clock pin has an RVT
-  driver.
-- Not yet met: `make signoff` from an empty build folder on one commit, which issue 9 asks
-  for; this build was made stage by stage, and two stamps were rewritten by hand (run
-  top_route_11, build notes). The own checks pass on it except flat timing, which reads func
-  setup -4.3 ps at SS on 10 partition inputs, where the partition's view lumps its clock net at
-  the pin; a clock port buffer in the partition (run partition_port_buffer_1) is the fix, not
-  yet taken. The hand-off views were not built from this build; the workload IR runs of both
-  levels pass on it (run top_route_11).
+- Run release_1 (`make signoff` from an empty build folder, commit bc1c035): the partition,
+  now with a clock port buffer that takes its clock port net from 8.71 to 0.26 fF, ends its
+  whole sign-off run and its `--release` run in `SIGNOFF PASS` (setup +8.2 ps at SS, hold
+  +4.7 ps at FF, 51.9% utilization), and `runs/signoff.csv` holds its figures. The top's tree
+  stage then spread the partition clock pins (12 ps early to 22 ps late) by moving two clock
+  buffers for the port registers, global routing read setup -27.3 ps, and the run was
+  stopped in its hold ECO.
+- Commit 6338322 keeps those moves only while the partition pins stay at their targets. Run
+  release_2 (the top from its tree, on run release_1's partition and top placement) read
+  setup -5.9 ps and hold -6.1 ps at global routing and +5.1 ps and -12.2 ps after the ECO
+  stage; it was stopped at the end of the session in its hold ECO, so it has no final
+  database or sign-off.
+- The last top that passed its whole sign-off run is run top_route_11 (setup +0.66 ps at SS,
+  hold +1.38 ps at FF, clock slew 47.5 ps, port skew 42.9 ps, outline 67,615 um2), built on
+  run partition_route_5's views without the port buffer and stage by stage; its own checks
+  pass except flat timing (-4.3 ps on 10 partition inputs), the cause that the port buffer
+  removes. The hand-off views have not been built from a signed-off build of one commit.
 
 Every open item stands in `signoff/pending`. The figures below come from the runs named in
 the table and recorded in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +7.6 ps, hold +4.3 ps (sign-off) | partition_route_5 |
+| Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +8.2 ps, hold +4.7 ps (sign-off, also with `--release`) | release_1 |
 | Core clock, top, routed | 943 ps at SS, hold at FF | WNS +0.66 ps, hold +1.38 ps (sign-off, both modes) | top_route_11 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
-| Partition utilization | 52% +- 0.5 | 51.8% after routing | partition_route_5 |
+| Partition utilization | 52% +- 0.5 | 51.9% at the route stage (flow report); the target script has not run on this build | release_1 |
 | Macro outline | 68,000 um2 at most | 67,615 um2 (358.8 x 188.5 um) | top_route_11 |
 | Clock slew at registers | 60 ps at TT | 47.5 ps | top_route_11 |
 | Port register skew | 47.2 ps | 42.9 ps | top_route_11 |
@@ -56,13 +55,14 @@ the table and recorded in `runs/`.
 | Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | top_route_11 (make check-targets) |
 | Idle power | 15% of full load at most | 7.4% (5.76 of 78.17 mW at TT) | top_route_11 (power windows on the final netlists and parasitics) |
 | Quarter-load power | 38% of full load at most | 25.1% (19.65 of 78.17 mW at TT) | top_route_11 |
-| Static IR drop, partition | 0.4% at full load | 0.19% | partition_route_5 |
+| Static IR drop, partition | 0.4% at full load | 0.19% (0.186% VDD, 0.194% VSS) | release_1 |
 | Static IR drop, top | 2.0% at full load | 1.01% on VDD, 1.15% on VSS | top_route_11 |
 | Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.49% on VDD, 1.68% on VSS (1.01% + 0.19%, 1.15% + 0.19%, times 1.25) | top_route_11 (make check-targets) |
 
 The power of each workload by level and group at TT, SS and FF, and the IR drop of each
-workload at both levels, are in the specification's power plan from run
-checks_top_route_8; they have not been measured again on runs top_route_9 or top_route_11.
+workload at both levels, are in the specification's power plan from run top_route_11 (power
+windows and the workload IR runs on its final netlists and parasitics); they have not been
+measured on a top built with the partition's clock port buffer.
 
 RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
 to `rtl/` names in its commit the report, review finding or failing test behind it.
@@ -78,7 +78,7 @@ result and is not committed.
 | `make sim` | the twelve testbench runs on the RTL |
 | `make place`, `make finish` | the partition through placement, and on to its routed database and GDS |
 | `make signoff-partition`, `make signoff-top` | the whole sign-off run of each level |
-| `make signoff` | both levels from their flows through sign-off, then the own checks |
+| `make signoff` | both levels from their flows through sign-off (each run recorded in `runs/signoff.csv`), then the own checks and the workload IR runs |
 | `make views`, `make views LEVEL=cleburne_arf` | the hand-off views of the partition or the macro (GDS, LEF, Liberty, netlist, SPEF) |
 | `make handoff` | every hand-off view of both levels, gathered in `build/handoff` with its manifest, after `make signoff` |
 | `make top-place` | the top level through placement, with the partition's views |
