@@ -548,7 +548,13 @@ port register from one level higher in the tree (``flow/top/cts.tcl``). A move s
 only if the partition pins stay at their trimmed targets: in run release_1 the moves of
 the two buffers that drive the branches of partitions 0 to 3 and 5 to 7 left the pins
 12 ps early to 22 ps late, and partitions 0 and 1's tensor inputs missed setup by 27 ps
-at global routing.
+at global routing. The kit has one set of RC rules, so wire delay is the same at every
+corner, and a pin whose path carries a long wire comes about as late after the mean at
+FF as at SS, which leaves its tensor inputs no window between setup at SS and hold at FF
+(partitions 0 and 1 in run release_2, behind 30.7 and 26.2 ps of wire at FF). Before the
+trims, each wire over 10 ps at FF on a pin's path gets a buffer midway, driving only the
+next buffer on that path (scratch run release_3: the SS-minus-FF difference of those two
+pins grew from 1.6 and 2.9 ps to 5.4 and 9.1 ps at the tree stage).
 
 In shift mode both clock muxes pass ``scan_clk``. During the whole shift the tester
 holds ``rst_n`` and ``presetn`` high, so both resets stay released and the reset

@@ -244,6 +244,24 @@ the record's description.
      - 0
      - 0 after five passes
      - 81.5% of the top's rows (grt)
+   * - release_2
+     - top
+     - tree to the hold ECO's second pass (commit 6338322, partition pins kept at their targets), on run release_1's partition and top placement; stopped in the hold ECO
+     - -5.9 ps (grt), +5.1 ps (ECO stage), +2.58 ps (after the hold ECO's first pass)
+     - -1,455 ps (grt)
+     - -12.2 ps (ECO stage), -4.61 ps (after the hold ECO's first pass)
+     - 0
+     - 0 after seven passes; hold ECO pass 1 after five
+     - 81.5% of the top's rows (grt)
+   * - release_3
+     - top
+     - scratch: tree stage with a buffer midway on the partition pins' long clock wires, on run release_1's partition and top placement; partitions 0 and 1's SS-minus-FF pin difference 1.6 and 2.9 ps to 5.4 and 9.1 ps
+     - -0.6 ps (tree stage)
+     - -0.6 ps (tree stage)
+     - -17.9 ps (tree stage)
+     - not run
+     - not run
+     - not measured
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of

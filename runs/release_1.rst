@@ -24,7 +24,11 @@ converged in its seventh pass (7,113, 1,347, 980, 26, 4, 4, 0 violations). Final
    cells_RVT 645
    cells_SLVT 76
 
-Utilization 0.519 at the route stage. The clock port net ``clk`` reads 0.26 fF in sign-off's
+Utilization 0.519 at the route stage.
+
+.. image:: release_1_partition.png
+
+The routed partition (``final.png``, scaled). The clock port net ``clk`` reads 0.26 fF in sign-off's
 TT extraction (8.71 fF in run partition_route_5).
 
 Sign-off (``signoff run signoff/arf_partition.toml --record``, from ``make signoff``)::

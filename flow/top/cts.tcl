@@ -45,6 +45,61 @@ read_constraints $sdc_func
 estimate_parasitics -placement
 report_clock_arrivals $out/reports/cts_clock_built.txt
 
+# long wires on the partition pins' branches
+# the kit has one set of RC rules, so a wire's delay is the same at every corner, while a cell's
+# grows about 1.6 times from FF to SS, as the registers' mean does. In run release_2 the tree left
+# 30.7 and 26.2 ps of wire at FF between a branch buffer and the leaves of partitions 0 and 1,
+# whose pins then came as late after the mean at FF as at SS, with no window between a tensor
+# input's setup at SS and its hold at FF. A buffer midway on such a wire, driving only the next
+# buffer on the pin's path, adds cell delay there, which slows from FF to SS as the mean does; the
+# trims below then bring the pin back to its target. In the scratch run release_3 four wires got
+# one (partition 0's: 33.1 ps of wire at FF, 43.3 ps with the buffer), and at the tree stage the
+# pins of partitions 0, 1 and 7 came 5.4, 9.1 and 11.1 ps later after the mean at SS than at FF
+# (run release_2: 1.6, 2.9 and 5.3 ps).
+set wire_lines {}
+foreach name [concat $north_row $south_row] {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+  # the path from the pin up to the tree's root, one buffer input at a time
+  set sink [[[$iterm getNet] getFirstOutput] getInst]
+  while {$sink ne "NULL"} {
+    set input [$sink findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set driver [$output getInst]
+    set load_pin [get_pins [$sink getName]/A]
+    sta::worst_slack_cmd max
+    set wire [expr {[pin_arrival $load_pin ff] - [pin_arrival [get_pins [$driver getName]/Y] ff]}]
+    if {$wire > $clock_wire_limit} {
+      set from [$driver getLocation]
+      set to [$sink getLocation]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0 / $dbu}] \
+        [expr {([lindex $from 1] + [lindex $to 1]) / 2.0 / $dbu}]]
+      insert_buffer -buffer_cell $clock_wire_buffer -load_pins $load_pin -location $location \
+        -buffer_name clock_wire_[llength $wire_lines] -net_name clock_wire_[llength $wire_lines]_net
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set after [expr {[pin_arrival $load_pin ff] - [pin_arrival [get_pins [$driver getName]/Y] ff]}]
+      lappend wire_lines [format "%s: %s to %s, %.1f ps of wire at FF, %.1f ps with %s midway" \
+        $name [$driver getName] [$sink getName] $wire $after $clock_wire_buffer]
+    }
+    set sink $driver
+  }
+}
+lappend wire_lines "clock wires over $clock_wire_limit ps at FF on the partition pins' paths: [llength $wire_lines]"
+set handle [open $out/reports/cts_clock_wires.txt w]
+puts $handle [join $wire_lines \n]
+close $handle
+puts [join $wire_lines \n]
+detailed_placement
+estimate_parasitics -placement
+
 # partition clock pins
 # the tree builder delays each partition pin as far as the latest register branch. Each pin is
 # brought to the registers' mean arrival less the view's insertion delay, plus a lead (settings) for the

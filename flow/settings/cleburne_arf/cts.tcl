@@ -86,3 +86,7 @@ set scan_clock_tolerance 10
 # which the hold repair then takes on the few paths between the two
 set scan_clock_limit 60
 set scan_clock_max_buffers 60
+# a wire on a partition pin's clock path longer than this at FF gets a buffer midway (see
+# flow/top/cts.tcl, long wires)
+set clock_wire_limit 10
+set clock_wire_buffer BUFx12f_ASAP7_75t_L

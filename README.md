@@ -26,9 +26,15 @@ timing has not been measured on a top built with the partition's clock port buff
   stopped in its hold ECO.
 - Commit 6338322 keeps those moves only while the partition pins stay at their targets. Run
   release_2 (the top from its tree, on run release_1's partition and top placement) read
-  setup -5.9 ps and hold -6.1 ps at global routing and +5.1 ps and -12.2 ps after the ECO
-  stage; it was stopped at the end of the session in its hold ECO, so it has no final
-  database or sign-off.
+  setup -5.9 ps and hold -6.1 ps at global routing, +5.1 ps and -12.2 ps after the ECO
+  stage, and +2.58 ps (SS) and -4.61 ps (FF) after the hold ECO's first pass, with the
+  remaining hold misses on partitions 0 and 1, the two pins that the tree left as late at FF
+  as at SS (no window between setup at SS and hold at FF). It was stopped at the end of the
+  session in the hold ECO's second pass, so it has no final database or sign-off.
+- The tree now puts a buffer midway on each long clock wire of a partition pin's path (wire
+  delay does not grow from FF to SS as cell delay does). Judged at the tree stage alone
+  (scratch run release_3): partitions 0 and 1's pins come 5.4 and 9.1 ps later after the
+  mean at SS than at FF, from 1.6 and 2.9 ps; no top has been routed with it.
 - The last top that passed its whole sign-off run is run top_route_11 (setup +0.66 ps at SS,
   hold +1.38 ps at FF, clock slew 47.5 ps, port skew 42.9 ps, outline 67,615 um2), built on
   run partition_route_5's views without the port buffer and stage by stage; its own checks
