@@ -45,6 +45,14 @@ read_constraints $sdc_func
 estimate_parasitics -placement
 report_clock_arrivals $out/reports/cts_clock_built.txt
 
+# a stage report: its lines go to the file and to the log
+proc write_report_lines {path lines} {
+  set handle [open $path w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+}
+
 # long wires on the partition pins' branches
 # the kit has one set of RC rules, so a wire's delay is the same at every corner, while a cell's
 # grows about 1.6 times from FF to SS, as the registers' mean does. In run release_2 the tree left
@@ -93,10 +101,7 @@ foreach name [concat $north_row $south_row] {
   }
 }
 lappend wire_lines "clock wires over $clock_wire_limit ps at FF on the partition pins' paths: [llength $wire_lines]"
-set handle [open $out/reports/cts_clock_wires.txt w]
-puts $handle [join $wire_lines \n]
-close $handle
-puts [join $wire_lines \n]
+write_report_lines $out/reports/cts_clock_wires.txt $wire_lines
 detailed_placement
 estimate_parasitics -placement
 
@@ -266,10 +271,7 @@ foreach name $partition_names {
     [expr {[llength [dict get $adds $name]] ? [join [dict get $adds $name]] : "none"}] \
     [get_property $pin slew_max]]
 }
-set handle [open $out/reports/cts_partition_pins.txt w]
-puts $handle [join $trim_lines \n]
-close $handle
-puts [join $trim_lines \n]
+write_report_lines $out/reports/cts_partition_pins.txt $trim_lines
 detailed_placement
 estimate_parasitics -placement
 
@@ -521,10 +523,7 @@ while {1} {
 }
 lappend port_lines [format "worst port offset %.1f ps: %d leaf buffers upsized, %d registers clocked one level higher, %d delayed" \
   [worst_port_offset] $upsized $raised $delayed]
-set handle [open $out/reports/cts_port_registers.txt w]
-puts $handle [join $port_lines \n]
-close $handle
-puts [join $port_lines \n]
+write_report_lines $out/reports/cts_port_registers.txt $port_lines
 
 # far registers
 # The tree builder can hang a register on a leaf whose buffer stands far from it: in run top_route_9
@@ -628,10 +627,7 @@ foreach clock {clk pclk} {
   }
 }
 lappend far_lines "registers over the clock slew limit of $port_move_slew_limit ps at the worst corner loaded: [llength $far_lines]"
-set handle [open $out/reports/cts_far_registers.txt w]
-puts $handle [join $far_lines \n]
-close $handle
-puts [join $far_lines \n]
+write_report_lines $out/reports/cts_far_registers.txt $far_lines
 detailed_placement
 estimate_parasitics -placement
 
