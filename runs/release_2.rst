@@ -75,7 +75,12 @@ The endpoints still short of hold lie in partitions 0 and 1 alone in the functio
 and 7 tensor write inputs under 0 ps at FF, the worst ``u_partition0/tc_wr_data[0]``), and in
 partitions 0, 1, 3 and 7 in shift (21, 7, 2 and 1 under 0 ps at FF, the worst -5.58 ps); the
 setup endpoints nearest their margin are partition 1's tensor write inputs (+2.58 ps at SS).
-The run was stopped at the end of the session in that pass's choice, with no final database.
+The second pass's choice over the corners::
+
+   hold_combine: 27 delay cells, 334 buffer swaps, 242 endpoints meet both margins, 38 partly, 17 unchanged
+
+so by that pass's own estimate 38 endpoints met the margins in part and 17 had no option that helped. The run was stopped
+at the end of the session in that pass's routing, with no final database.
 
 Diagnosis
 ---------
