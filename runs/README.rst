@@ -262,6 +262,24 @@ the record's description.
      - not run
      - not run
      - not measured
+   * - release_4
+     - partition
+     - ``make signoff`` from an empty build folder (commit 39790db): SIGNOFF PASS, the figures of run release_1
+     - +8.19 ps (sign-off)
+     - 0
+     - +4.71 ps (sign-off)
+     - 0
+     - 0
+     - 51.9% (route stage)
+   * - release_4
+     - top
+     - the same ``make signoff``, on through GDS and the whole sign-off run: SIGNOFF FAIL on slack alone (setup on 1 endpoint, shift hold on 8)
+     - -23.1 ps (grt), +6.0 ps (ECO stage), +1.68 ps (after the hold ECO's first pass), -0.016 ps (sign-off)
+     - -11,560 ps (grt)
+     - -6.7 ps (ECO stage), -2.40 ps (after pass 1), -1.2 ps (sign-off, shift mode; functional +0.03 ps)
+     - 0
+     - 0 after five passes
+     - 81.5% of the top's rows (grt)
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of

@@ -29,16 +29,16 @@ cleburne_arf,bench_idle_start_ns,143.017
 cleburne_arf,bench_quarter_end_ns,451.705
 cleburne_arf,bench_quarter_start_ns,74.105
 cleburne_arf,bench_tensor_accesses_per_cycle,2
-cleburne_arf,cell_area_um2,4877.7
+cleburne_arf,cell_area_um2,4923.49
 cleburne_arf,core_area_um2,67421.2
 cleburne_arf,die_area_um2,67614.9
 cleburne_arf,excepted_endpoints,136
 cleburne_arf,exceptions,12
-cleburne_arf,hold_slack_ns,0.001377
+cleburne_arf,hold_slack_ns,-0.001217
 cleburne_arf,max_delays_ns,0.943
 cleburne_arf,period_ns,0.943
-cleburne_arf,power_mw,79.3354
-cleburne_arf,setup_slack_ns,0.000662
+cleburne_arf,power_mw,79.8783
+cleburne_arf,setup_slack_ns,-1.6e-05
 cleburne_arf,synth_cells,16670
 cleburne_arf,timed_endpoints,37050
-cleburne_arf,wire_length_um,294066
+cleburne_arf,wire_length_um,292474

@@ -13,33 +13,29 @@ scoreboard, and has an APB register block.
 
 ## Status
 
-Release 1.0 has not been made, and the macro is not signed off on the flow of this commit:
-`make signoff` from an empty build folder has not yet run to its end on one commit, and flat
-timing has not been measured on a top built with the partition's clock port buffer.
+Release 1.0 has not been made, and the macro is not signed off: run release_4, `make signoff`
+from an empty build folder on commit 39790db, ended the top's sign-off run in `SIGNOFF FAIL` on
+timing slack alone, by less than 1.3 ps.
 
-- Run release_1 (`make signoff` from an empty build folder, commit bc1c035): the partition,
-  now with a clock port buffer that takes its clock port net from 8.71 to 0.26 fF, ends its
-  whole sign-off run and its `--release` run in `SIGNOFF PASS` (setup +8.2 ps at SS, hold
-  +4.7 ps at FF, 51.9% utilization), and `runs/signoff.csv` holds its figures. The top's tree
-  stage then spread the partition clock pins (12 ps early to 22 ps late) by moving two clock
-  buffers for the port registers, global routing read setup -27.3 ps, and the run was
-  stopped in its hold ECO.
-- Commit 6338322 keeps those moves only while the partition pins stay at their targets. Run
-  release_2 (the top from its tree, on run release_1's partition and top placement) read
-  setup -5.9 ps and hold -6.1 ps at global routing, +5.1 ps and -12.2 ps after the ECO
-  stage, and +2.58 ps (SS) and -4.61 ps (FF) after the hold ECO's first pass, with the
-  remaining hold misses on partitions 0 and 1, the two pins that the tree left as late at FF
-  as at SS (no window between setup at SS and hold at FF). It was stopped at the end of the
-  session in the hold ECO's second pass, so it has no final database or sign-off.
-- The tree now puts a buffer midway on each long clock wire of a partition pin's path (wire
-  delay does not grow from FF to SS as cell delay does). Judged at the tree stage alone
-  (scratch run release_3): partitions 0 and 1's pins come 5.4 and 9.1 ps later after the
-  mean at SS than at FF, from 1.6 and 2.9 ps; no top has been routed with it.
+- Run release_4 (`make signoff` from an empty build folder, commit 39790db): the partition
+  ends its whole sign-off run in `SIGNOFF PASS` with the figures of run release_1 (setup
+  +8.2 ps at SS, hold +4.7 ps at FF, 51.9% utilization). The top, the first one built on the
+  partition's clock port buffer and with the tree's long-wire step, went to its GDS without
+  overflow or router violations. Its sign-off run passed 27 checks, among them drc, lvs, IR
+  drop (1.09% VDD, 1.29% VSS), clock slew (39.7 ps), port skew (31.9 ps) and the outline
+  (67,615 um2). It failed on `slack`: setup -0.016 ps at SS on one of partition 7's tensor
+  write inputs, and shift-mode hold -1.2 ps at FF on eight of partition 0's. `runs/signoff.csv`
+  holds both levels' figures from this run.
+- Flat timing on run release_4's final netlists reads the same endpoints within 1.4 ps of
+  sign-off (func setup -1.4 ps, shift hold -1.8 ps), where run top_route_11 differed by up to
+  5 ps before the port buffer.
+- Cause of the misses: partition 0's clock pin has the least window between setup at SS and
+  hold at FF, and the hold ECO's delay cells cost about 2.3 ps of setup for each ps of hold. In
+  a scratch session, two of its clock path's LVT buffers swapped to RVT each gave 12 to 17 ps of
+  setup for each ps of hold (run release_4's record). The flow does not do this yet.
 - The last top that passed its whole sign-off run is run top_route_11 (setup +0.66 ps at SS,
-  hold +1.38 ps at FF, clock slew 47.5 ps, port skew 42.9 ps, outline 67,615 um2), built on
-  run partition_route_5's views without the port buffer and stage by stage; its own checks
-  pass except flat timing (-4.3 ps on 10 partition inputs), the cause that the port buffer
-  removes. The hand-off views have not been built from a signed-off build of one commit.
+  hold +1.38 ps at FF), built stage by stage on an older partition without the port buffer.
+  The hand-off views have not been built from a signed-off build of one commit.
 
 Every open item stands in `signoff/pending`. The figures below come from the runs named in
 the table and recorded in `runs/`.
