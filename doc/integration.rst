@@ -7,7 +7,7 @@ between the vector register file (VRF) on its west side and eight tensor cores, 
 along its north edge and four along its south edge. Tensor core *N* connects to the
 ``tcN_*`` ports, which lie on the edge next to hardened partition ``u_partitionN``. The
 outline is about twice as wide as it is tall: 358.776 x 188.460 um (67,615 um2) in runs
-top_route_11, release_1 and release_2, since the floorplan sizes it from the partition's
+top_route_11, release_1, release_2 and release_4, since the floorplan sizes it from the partition's
 outline by query. The LEF gives the outline of each build.
 
 The ports and their cycle timing are specified in *Cleburne-ARF interface*, and the
@@ -120,8 +120,9 @@ Clocks
      - static in each mode
      - high in scan shift, low in functional mode
 
-The clock arrivals at the port registers, from the whole sign-off run of run
-top_route_11 (the last top that passed it; the partition there has no clock port buffer):
+The clock arrivals at the port registers, from the whole sign-off run of run release_4
+(the first top on the partition with its clock port buffer; that run failed sign-off on
+timing slack alone, by 1.2 ps, and its clock checks passed):
 
 .. list-table::
    :header-rows: 1
@@ -132,20 +133,20 @@ top_route_11 (the last top that passed it; the partition there has no clock port
      - Worst port register from the mean
    * - ``clk``
      - SS, TT, FF
-     - 600.7, 451.2, 368.5 ps
-     - 36.6, 28.5, 25.9 ps (at most 47.2 ps)
+     - 605.9, 454.1, 370.0 ps
+     - 31.9, 24.4, 21.9 ps (at most 47.2 ps)
    * - ``pclk``
      - SS, TT, FF
-     - 184.7, 131.9, 103.3 ps
-     - 1.0, 1.1, 1.2 ps
+     - 186.7, 133.3, 104.5 ps
+     - 1.9, 1.5, 1.7 ps
    * - ``scan_clk`` (shift)
      - SS, TT, FF
-     - 616.5, 465.1, 380.0 ps
-     - 42.9, 28.6, 25.8 ps
+     - 618.7, 464.2, 377.6 ps
+     - 54.9, 24.3, 22.0 ps
 
 The Liberty model carries the insertion delay of each clock to every port register; the
 port budgets below count from these means. The clock slew at the register clock pins is
-47.5 ps at TT in that run (at most 60 ps).
+39.7 ps at TT in that run (at most 60 ps).
 
 Resets
 ------

@@ -750,7 +750,10 @@ former load of the port (``flow/cts.tcl``, clock port buffer). The port net then
 0.26 fF, and the view's pin capacitance is the buffer's input pin (run
 partition_port_buffer_1, a scratch build at 4 threads: SIGNOFF PASS, setup +8.2 ps,
 hold +4.7 ps). The hold ECO still keeps 4 ps more setup than hold where an option keeps
-both margins.
+both margins. On the first top built with the buffer (run release_4), flat timing and
+sign-off read the same failing endpoints within 1.4 ps: func setup -1.4 against -0.016 ps on
+partition 7's ``tc_wr_data[128]``, shift hold -1.8 against -1.2 ps on partition 0's
+``tc_wr_data[23]``.
 
 Floorplan
 ---------
@@ -891,9 +894,8 @@ The top takes the larger share because its path from alternating bumps through M
 M8 is the long one, while a partition drops a few tenths of a percent from its
 pins. The M8 and M9 straps are sized from the top's share. Sign-off checks each level
 against its share, and the project's target script reports the sum scaled to 1.25
-times full load. Run top_route_11 reads 1.01% (VDD) and 1.15% (VSS) at the top and
-run partition_route_5 0.19% on both rails in the partition: 1.49% and 1.68% at 1.25
-times full load.
+times full load. Run release_4 reads 1.09% (VDD) and 1.29% (VSS) at the top and 0.19%
+on both rails in the partition: 1.60% and 1.86% at 1.25 times full load.
 
 Power plan
 ----------
@@ -935,12 +937,11 @@ flops are free-running, and at the top only control flops are. The shares are
 counted from the synthesized netlists.
 
 The figures below come from the final netlists of both levels with sign-off's
-parasitics (``make power-windows`` on run top_route_11, whose partitions are run
-partition_route_5's). Standard-cell power is from the bench's run of each workload at
-TT, with SS and FF in parentheses. The clock tree is the clock gates and the tree's
-buffers, the array is the partitions' array flops. They have not been measured on a
-top built with the partition's clock port buffer (runs release_1 and release_2 reached
-no final top netlist).
+parasitics (``make power-windows`` on run release_4, the first top built on the partition
+with its clock port buffer; that top is not signed off, it misses timing by 1.2 ps).
+Standard-cell power is from the bench's run of each workload at TT, with SS and FF in
+parentheses. The clock tree is the clock gates and the tree's buffers, the array is the
+partitions' array flops. Run top_route_11 read 78.17, 19.65 and 5.76 mW.
 
 .. list-table:: Power by workload in mW
    :header-rows: 1
@@ -953,34 +954,32 @@ no final top netlist).
      - Partition rest
      - Macro
    * - full load
-     - 4.31
-     - 13.39
-     - 15.42
+     - 4.29
+     - 13.82
+     - 15.54
      - 7.02
-     - 38.02
-     - 78.17 (66.56, 102.39)
+     - 38.07
+     - 78.73 (67.19, 103.18)
    * - quarter load
-     - 2.59
-     - 1.38
-     - 5.25
+     - 2.56
+     - 1.60
+     - 5.37
      - 1.55
-     - 8.88
-     - 19.65 (19.45, 25.49), 25.1%
+     - 8.89
+     - 19.97 (19.89, 25.94), 25.4%
    * - idle
-     - 2.59
-     - 0.38
-     - 2.17
+     - 2.56
+     - 0.45
+     - 2.30
      - 0.07
      - 0.54
-     - 5.76 (8.19, 7.28), 7.4%
+     - 5.92 (8.47, 7.50), 7.5%
 
 Static IR drop is sign-off's own analysis over each workload's window
-(``scripts/workload_ir.sh``, runs partition_route_5 and top_route_11). The partition is
-measured busy in its own window, and at the top each of the eight instances counts with
-that power, so the quarter-load top figure is an upper bound (59.3 mW in sign-off's
-quarter-load run of the top, where the bench's run of the whole macro reads 19.65 mW).
-On run release_1's partition, with the clock port buffer, the partition reads 0.19%
-(full and quarter load) and 0.12% (idle).
+(``scripts/workload_ir.sh``, run release_4 at both levels). The partition is measured busy
+in its own window, and at the top each of the eight instances counts with that power, so
+the quarter-load top figure is an upper bound (59.62 mW in sign-off's quarter-load run of
+the top, where the bench's run of the whole macro reads 19.97 mW).
 
 .. list-table:: Static IR drop by workload
    :header-rows: 1
@@ -990,16 +989,16 @@ On run release_1's partition, with the clock port buffer, the partition reads 0.
      - Top
      - Both levels at 1.25 times
    * - full load
-     - 0.19%
-     - 1.01% (VDD), 1.15% (VSS)
-     - 1.49% (VDD), 1.68% (VSS)
+     - 0.19% (VDD), 0.19% (VSS)
+     - 1.09% (VDD), 1.29% (VSS)
+     - 1.60% (VDD), 1.86% (VSS)
    * - quarter load
      - 0.18% (VDD), 0.19% (VSS)
-     - 0.75% (VDD), 0.82% (VSS) at most
+     - 0.76% (VDD), 0.82% (VSS) at most
      -
    * - idle
      - 0.12% (VDD), 0.09% (VSS)
-     - 0.33% (VDD), 0.32% (VSS)
+     - 0.35% (VDD), 0.40% (VSS)
      -
 
 Verification

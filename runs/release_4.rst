@@ -204,5 +204,11 @@ targets, ``power-windows`` and ``check-targets``, were run again with ``make -k`
 
   The top's figures count each partition instance with its own run's power over the same
   window, as sign-off's power check does.
+- ``power-windows`` passes: full load 78.73 mW, idle 5.92 mW (7.5%), quarter load 19.97 mW
+  (25.4%) at TT, from the final netlists and sign-off's TT parasitics (by group in the
+  specification's power plan).
+- ``check-targets`` passes: partition utilization 51.9%, channels 2.16 um, spine 24.30 um, SLVT
+  2.8% of cells, 98.7% of flops behind clock gates, idle 7.5% and quarter 25.4% of full load,
+  IR drop at 1.25 times full load 1.60% (VDD) and 1.86% (VSS), collector round trip 5 cycles.
 - ``make handoff``: ``handoff PASS: 22 files in build/handoff``, from this build, which is not
   signed off.

@@ -9,7 +9,7 @@ tiles between the partitions and the vector register file through a collector
 crossbar and a transposer, tracks the ownership of the 24 tiles in a hazard
 scoreboard, and has an APB register block.
 
-![Top level after detailed routing](runs/top_route_11.png)
+![Top level after detailed routing, run release_4](runs/release_4.png)
 
 ## Status
 
@@ -42,29 +42,30 @@ the table and recorded in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +8.2 ps, hold +4.7 ps (sign-off, also with `--release`) | release_1 |
-| Core clock, top, routed | 943 ps at SS, hold at FF | WNS +0.66 ps, hold +1.38 ps (sign-off, both modes) | top_route_11 |
+| Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +8.2 ps, hold +4.7 ps (sign-off; `--release` on the same figures in run release_1) | release_4 |
+| Core clock, top, routed | 943 ps at SS, hold at FF | **not met**: WNS -0.016 ps (1 endpoint), hold -1.2 ps at FF in shift mode (8 endpoints), +0.03 ps in func (sign-off, SIGNOFF FAIL) | release_4 |
+| Core clock, top, routed, earlier flow | 943 ps at SS, hold at FF | WNS +0.66 ps, hold +1.38 ps (sign-off, both modes; partition without the port buffer) | top_route_11 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
 | Collector round trip | 6 cycles at most | 5 (drain latency 11 less 6) | bench workload |
-| Partition utilization | 52% +- 0.5 | 51.9% at the route stage (flow report); the target script has not run on this build | release_1 |
-| Macro outline | 68,000 um2 at most | 67,615 um2 (358.8 x 188.5 um) | top_route_11 |
-| Clock slew at registers | 60 ps at TT | 47.5 ps | top_route_11 |
-| Port register skew | 47.2 ps | 42.9 ps | top_route_11 |
-| Channels between partitions | 12 um at most | 2.16 um | top_route_11 (make check-targets) |
-| Spine height | 24.29 um derived minimum | 24.30 um | top_route_11 (make check-targets) |
-| SLVT share | 35% of cells at most | 2.0% of the macro's cells (3,427 of 168,493) | top_route_11 (make check-targets on the final netlists) |
-| Flops behind clock gates | 95% at least | 98.7% over the macro (36,937 of 37,435) | top_route_11 (make check-targets) |
-| Idle power | 15% of full load at most | 7.4% (5.76 of 78.17 mW at TT) | top_route_11 (power windows on the final netlists and parasitics) |
-| Quarter-load power | 38% of full load at most | 25.1% (19.65 of 78.17 mW at TT) | top_route_11 |
-| Static IR drop, partition | 0.4% at full load | 0.19% (0.186% VDD, 0.194% VSS) | release_1 |
-| Static IR drop, top | 2.0% at full load | 1.01% on VDD, 1.15% on VSS | top_route_11 |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.49% on VDD, 1.68% on VSS (1.01% + 0.19%, 1.15% + 0.19%, times 1.25) | top_route_11 (make check-targets) |
+| Partition utilization | 52% +- 0.5 | 51.9% (make check-targets, from sign-off's report) | release_4 |
+| Macro outline | 68,000 um2 at most | 67,615 um2 (358.8 x 188.5 um) | release_4 |
+| Clock slew at registers | 60 ps at TT | 39.7 ps | release_4 |
+| Port register skew | 47.2 ps | 31.9 ps at SS | release_4 |
+| Channels between partitions | 12 um at most | 2.16 um | release_4 (make check-targets) |
+| Spine height | 24.29 um derived minimum | 24.30 um | release_4 (make check-targets) |
+| SLVT share | 35% of cells at most | 2.8% of the macro's cells | release_4 (make check-targets on the final netlists) |
+| Flops behind clock gates | 95% at least | 98.7% over the macro | release_4 (make check-targets) |
+| Idle power | 15% of full load at most | 7.5% (5.92 of 78.73 mW at TT) | release_4 (power windows on the final netlists and parasitics) |
+| Quarter-load power | 38% of full load at most | 25.4% (19.97 of 78.73 mW at TT) | release_4 |
+| Static IR drop, partition | 0.4% at full load | 0.19% (0.186% VDD, 0.194% VSS) | release_4 |
+| Static IR drop, top | 2.0% at full load | 1.09% on VDD, 1.29% on VSS | release_4 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | 1.60% on VDD, 1.86% on VSS (1.09% + 0.19%, 1.29% + 0.19%, times 1.25) | release_4 (make check-targets) |
 
 The power of each workload by level and group at TT, SS and FF, and the IR drop of each
-workload at both levels, are in the specification's power plan from run top_route_11 (power
-windows and the workload IR runs on its final netlists and parasitics); they have not been
-measured on a top built with the partition's clock port buffer.
+workload at both levels, are in the specification's power plan from run release_4 (power
+windows and the workload IR runs on its final netlists and parasitics). The hand-off views
+(`make handoff`) were built from run release_4's build, which is not signed off.
 
 RTL freeze is declared at commit 8228733 (specification, RTL freeze). Any later change
 to `rtl/` names in its commit the report, review finding or failing test behind it.
