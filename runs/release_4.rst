@@ -145,8 +145,11 @@ RVT, which needs no new routing, and read partition 0's worst input::
 
 In these libraries an RVT buffer is much slower than its LVT twin at SS and barely at FF, so
 each swap gives 12 to 17 ps of setup at SS for each ps of hold that it takes at FF, where a delay
-cell gives about 2.3 ps of setup for each ps of hold. The leaf buffer also clocks ``delaybuf_37_clk`` and the top registers behind it, which
-the scratch session did not measure. The trim cells that the tree adds before partitions 3 and 6
+cell gives about 2.3 ps of setup for each ps of hold. The leaf buffer also clocks ``delaybuf_37_clk`` and the top registers behind it. A second
+scratch session with both swaps read the other endpoints' worst setup at SS unchanged (+1.68 ps,
+partition 7's ``tc_wr_data[133]``); its FF reading of the other endpoints moved from -0.69 to
++4.59 ps on endpoints that no swapped buffer clocks, which is not explained, so their hold
+under the swaps is not judged here. The trim cells that the tree adds before partitions 3 and 6
 are SLVT, the other way. Not tried in this run: choosing the threshold voltage of the pins'
 clock path by window, at the tree stage or before the hold ECO, so that the ECO then has room
 at partition 0.
