@@ -109,7 +109,8 @@ Clocks
        the partitions and the top logic. The Liberty model carries its insertion delay.
    * - ``pclk``
      - 10 ns
-     - asynchronous to ``clk``, serves the APB slave alone
+     - asynchronous to ``clk``, serves the APB slave alone; ``clk`` must run at least
+       four times as fast as ``pclk``
    * - ``scan_clk``
      - 10 ns
      - replaces ``clk`` and ``pclk`` inside the macro while ``test_mode`` is high
@@ -277,8 +278,9 @@ Open items
 ----------
 
 Every item that is not met stands in ``signoff/pending`` with its figure and cause, and
-the README's status says whether the macro is signed off. The items open at the time
-of writing are listed in the README.
+the README's status says whether the macro is signed off. At the time of writing two
+items of the top's ``slack`` check are open, ``setup/func/SS`` and ``hold/shift/FF``; the
+README gives their figures.
 
 Routing
 -------

@@ -23,9 +23,10 @@ timing slack alone, by less than 1.3 ps.
   partition's clock port buffer and with the tree's long-wire step, went to its GDS without
   overflow or router violations. Its sign-off run passed 27 checks, among them drc, lvs, IR
   drop (1.09% VDD, 1.29% VSS), clock slew (39.7 ps), port skew (31.9 ps) and the outline
-  (67,615 um2). It failed on `slack`: setup -0.016 ps at SS on one of partition 7's tensor
-  write inputs, and shift-mode hold -1.2 ps at FF on eight of partition 0's. `runs/signoff.csv`
-  holds both levels' figures from this run.
+  (67,615 um2). It failed on two items of `slack`, each with its row in `signoff/pending`:
+  `setup/func/SS`, -0.016 ps on one of partition 7's tensor write inputs, and `hold/shift/FF`,
+  -1.2 ps on eight of partition 0's. Its other 28 slack items passed, `hold/func/FF` by
+  +0.028 ps. `runs/signoff.csv` holds both levels' figures from this run.
 - Flat timing on run release_4's final netlists reads the same endpoints within 1.4 ps of
   sign-off (func setup -1.4 ps, shift hold -1.8 ps), where run top_route_11 differed by up to
   5 ps before the port buffer.
