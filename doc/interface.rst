@@ -87,7 +87,7 @@ Ports of the macro
      - in
      - 1
      - clk
-     - one-cycle tile release
+     - tile release
    * - ``tcN_rel_tile``
      - in
      - TB
@@ -157,7 +157,8 @@ Ports of the macro
      - in
      - 1
      -
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, asynchronous to ``clk``; ``clk`` must run at least four
+       times as fast as ``pclk``
    * - ``presetn``
      - in
      - 1
@@ -266,7 +267,8 @@ holds both stable up to and including the cycle in which ``tcN_acq_grant`` is hi
 A level that is still high in the cycle after the grant is a new request. Each tensor
 core has at most one acquire outstanding. The scoreboard stores no request. It ignores
 the level of a tensor core from the cycle after a grant is decided until the grant
-has reached the port, so a held level is granted once.
+has reached the port, so a held level is granted once. Each cycle with
+``tcN_rel_valid`` high is one release.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +290,7 @@ has reached the port, so a held level is granted once.
        in this case.
    * - acquire still high in the cycle after its grant
      - a new request, for an owned tile it waits for the release
-   * - release (``tcN_rel_valid`` high for one cycle) of an owned tile in cycle *R*
+   * - release of an owned tile in cycle *R*
      - the tile is free from the scoreboard's cycle *R+2*; see the ownership window
    * - release of a tile that is free, draining or loading, or out of range
      - ignored, and sets the partition's release error flag
@@ -300,8 +302,8 @@ has reached the port, so a held level is granted once.
        and sets no flag. The grant still comes in cycle *a+3* and the held level is
        not granted again. The ownership window is then *a+3* to *R+2*.
 
-The grant for an acquire that waited comes three cycles after the cycle in which the
-scoreboard frees the tile (see below).
+The grant for an acquire that waited comes two cycles after the first cycle in which
+the tile is free (see below).
 
 Collector
 ---------
@@ -322,6 +324,9 @@ each cycle until it is taken. It is taken in cycle *d* when:
 A taken command leaves the register at the end of cycle *d*, so ``vrf_cmd_ready`` is
 high in cycle *d+1*. With the collector idle and the tile free, *d* = *c+1*. The drain
 sequencer and the load path each hold two tiles: the one in progress and the next.
+Each has room for another from the cycle in which the tile in progress issues its last
+request, or, for a load with a tile number of ``TILES`` or more, from three cycles after
+its fourth word is taken.
 
 A drain or load moves the tile to the draining or loading state from cycle *d+1* on,
 and back to free when the last of its eight half-row requests is issued.
@@ -344,10 +349,11 @@ Word *k* (``k = 0..3``) holds columns ``2k`` and ``2k+1`` of the tile:
      - row ``l-4``, element ``2k+1``
 
 ``vrf_rd_vreg`` of word *k* is ``vrf_cmd_vreg + k`` modulo 256. Words leave in command
-order, four per tile. With the collector idle, a drain accepted in cycle *c* gives its
+order, four per tile. With no drain in progress, a drain accepted in cycle *c* gives its
 first word in cycle *c+11* when ``vrf_rd_ready`` is high. Back-to-back drains give
 their first words eight cycles apart, that is two cycles per row. ``vrf_rd_ready``
-low stalls the words and never loses one. A drain of a tile that is not free waits,
+low stalls the words and never loses one. After a transfer, the next word is valid in
+the following cycle once its half-rows have arrived. A drain of a tile that is not free waits,
 and a drain with a tile number of ``TILES`` or more returns no word.
 
 Load
@@ -355,11 +361,13 @@ Load
 
 A load takes four words on ``vrf_wr_data`` with the same lane mapping as a drain, and
 writes the eight half-rows in the same order as a drain reads them. Words are taken
-in the order of the load commands. ``vrf_wr_ready`` is high only while a taken load
-still expects words and the load path has a buffer for them, and it is first high in
-cycle *d+1*. A load with a tile number of ``TILES`` or more takes its four words and
-discards them, so later loads stay aligned. The first half-row write is issued three
-cycles after the second word is taken. With the four words taken in consecutive
+in the order of the load commands. ``vrf_wr_ready`` is high from cycle *d+1* in every
+cycle in which a taken load still expects words, and low in the others. A load with a
+tile number of ``TILES`` or more takes its four words and discards them, so later loads
+stay aligned. The four writes of half 0 are issued in consecutive cycles from three
+cycles after the second word is taken, and the four of half 1 in consecutive cycles
+from three cycles after the fourth word is taken, each group after the writes before
+it. With the four words taken in consecutive
 cycles *w* to *w+3*, the eight writes are issued in cycles *w+4* to *w+11*, and the
 tile is free again from cycle *w+12*.
 
@@ -381,8 +389,8 @@ freed by a completion in cycle *f* can be taken in cycle *f+1*. An acquire taken
 scoreboard cycle *s* is granted at the port in cycle *s+2*.
 
 In the uncontended case, a drain accepted in cycle *c* issues its requests in cycles
-*c+2* to *c+9*, frees the tile in cycle *c+10*, and a waiting acquire of that tile is
-granted in cycle *c+12*.
+*c+2* to *c+9*, the tile is free from cycle *c+10*, and a waiting acquire of that tile
+is granted in cycle *c+12*.
 
 Resets
 ------
@@ -406,17 +414,21 @@ The array contents and the APB side are not changed. A transfer in flight when t
 is asserted is abandoned on both sides, since the tensor cores and the VRF share the
 core reset. The outcome of a tensor write presented in cycle *E-1* or *E* is not
 specified, and such a row must be written again before it is checked. ``rst_n`` is held
-low for at least four cycles. ``vrf_cmd_ready`` is high in cycle *F+2*, and an acquire
-that is high in cycle *F+2* is granted as usual, in cycle *F+4* at the earliest.
+low for at least four cycles. ``vrf_cmd_ready`` is high in cycle *F+2*. An acquire
+that is high in cycle *F+1* is granted in cycle *F+4*, and one raised later as usual.
 
 APB reset
 ^^^^^^^^^
 
-``presetn`` passes its own two-flop synchronizer. While the APB side is in reset,
-``pready`` and ``pslverr`` are low and no transfer starts. A transfer that has ``psel``
-and ``penable`` high when the reset ends is started then, without its setup phase
-having been seen. The core goes on as before, and its flags and counters keep their
-values.
+``presetn`` passes its own two-flop synchronizer. Let *Ep* be the first rising edge of
+``pclk`` that samples ``presetn`` low and *Fp* the first that samples it high again. The
+APB side is in reset in cycles *Ep+1* to *Fp*, and ``pready`` and ``pslverr`` are low
+from cycle *Ep+2* to *Fp+1*. ``presetn`` is held low for at least two ``pclk`` cycles.
+No transfer starts while the APB side is in reset. A transfer that has ``psel`` and
+``penable`` high when the reset ends is started in cycle *Fp+1*, without its setup
+phase having been seen. The core goes on as before, and its flags and counters keep
+their values. A clear of ``ERROR`` that an APB reset cuts short may or may not take
+effect.
 
 APB registers
 -------------
@@ -440,11 +452,13 @@ error, and holds between completions. An APB reset clears it.
    * - ``0x004``
      - ``TILE_STATE_LO``
      - RO, core
-     - state of tiles 0 to 15, two bits each (tile *i* at bits ``2i+1:2i``)
+     - state of tiles 0 to 15, two bits each (tile *i* at bits ``2i+1:2i``); tiles
+       ``TILES`` and above read zero
    * - ``0x008``
      - ``TILE_STATE_HI``
      - RO, core
-     - state of tiles 16 to 23 in bits 15:0, zero above
+     - state of tiles 16 to 23 in bits 15:0, zero above; tiles ``TILES`` and above
+       read zero
    * - ``0x00C``
      - ``ERROR``
      - RW1C, core
@@ -475,8 +489,9 @@ Tile states: 0 free, 1 owned by the tensor core, 2 draining, 3 loading.
      - command with a tile number of ``TILES`` or more
 
 Registers marked "core" are held in the core domain. A read of one takes a snapshot of
-all of them through a request and acknowledge handshake, so ``pready`` comes some
-``pclk`` cycles after the access phase starts. A write of ones to ``ERROR`` clears those
+all of them through a request and acknowledge handshake. At the rated clocks an access
+to a core register, read or write, has four wait states, and none when the APB side
+already sees the core in reset. A write of ones to ``ERROR`` clears those
 flags through the same handshake. A flag that is set by an event in the same ``clk``
 cycle as the clear stays set. A counter counts a drain or load when its last half-row
 request is issued.
@@ -484,7 +499,9 @@ request is issued.
 An access to a core register while the core is in reset completes with ``pslverr``
 high and ``prdata`` zero. The APB side sees the core's reset through a two-flop
 synchronizer, so this window starts and ends up to three ``pclk`` cycles after the
-core's own. An access in progress when the core enters reset completes either
+core's own. A core reset shorter than two ``pclk`` cycles may not be seen on the APB
+side, and an access during it then completes normally, with the values of a core cycle
+inside the access. An access in progress when the core enters reset completes either
 normally or with ``pslverr`` high, and never hangs. ``ID`` and unlisted addresses complete with
 no wait state.
 
