@@ -525,6 +525,134 @@ lappend port_lines [format "worst port offset %.1f ps: %d leaf buffers upsized, 
   [worst_port_offset] $upsized $raised $delayed]
 write_report_lines $out/reports/cts_port_registers.txt $port_lines
 
+# clock threshold voltage by window
+# sign-off times each tensor input's setup at SS and its hold at FF, so what the hold ECO can give a
+# partition's inputs is bounded by how much later its clock pin comes after the registers' mean at
+# SS than at FF (its window). In run release_4 the windows at global routing were 3.9 ps
+# (partition 0) to 14.1 ps (partition 2); the hold ECO left 12 of partition 0's tensor write inputs
+# with hold at FF down to -2.4 ps (-3.6 ps in shift mode) and setup at SS of +6.6 to +9.3 ps, since
+# each delay cell costs about 2.3 ps of setup for each ps of hold, and sign-off failed there. An RVT
+# buffer is much slower than its LVT twin at SS and barely at FF: in a scratch session on that
+# run's hold ECO database, each of the two LVT buffers on partition 0's clock path swapped to RVT
+# gave 12 to 17 ps of setup at SS for each ps of hold at FF. So the LVT and SLVT buffers on a pin's
+# path, from the pin up, take their RVT twin one at a time until the pin's window reaches the floor
+# (settings), each only where every partition pin below the buffer is under the floor, no more
+# than the register limit of top registers hang below it, its window grows, no other pin's window
+# falls and the port registers stay within their target (or the worst offset before).
+proc clock_cone {inst} {
+  set partitions {}
+  set registers 0
+  set queue [list $inst]
+  set seen [dict create [$inst getName] 1]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        set master [$load_inst getMaster]
+        if {[$master isBlock]} {
+          dict set partitions [$load_inst getName] 1
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          incr registers
+        } elseif {![dict exists $seen [$load_inst getName]]} {
+          dict set seen [$load_inst getName] 1
+          lappend queue $load_inst
+        }
+      }
+    }
+  }
+  return [list [dict keys $partitions] $registers]
+}
+# each pin's arrival after the registers' mean (view insertion counted) at SS less that at FF
+proc partition_windows {} {
+  sta::worst_slack_cmd max
+  set all [register_clock_pins clk]
+  set offsets {}
+  foreach corner {ss ff} {
+    set mean [mean_arrival $all $corner]
+    foreach name $::partition_names {
+      dict set offsets $name $corner \
+        [expr {[pin_arrival [partition_pin $name] $corner] + [dict get $::insertions $corner] - $mean}]
+    }
+  }
+  set windows {}
+  foreach name $::partition_names {
+    dict set windows $name [expr {[dict get $offsets $name ss] - [dict get $offsets $name ff]}]
+  }
+  return $windows
+}
+set vt_lines {}
+set vt_swaps 0
+set windows [partition_windows]
+set vt_starts $windows
+foreach name $partition_names {
+  set iterm [[$block findInst $name] findITerm clk]
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  while {$driver ne "NULL" && [dict get $windows $name] < $clock_window_floor} {
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF.*_ASAP7_75t_)(L|SL)$} $master -> stem vt]} {
+      set replacement [[ord::get_db] findMaster ${stem}R]
+      lassign [clock_cone $driver] below registers
+      set narrow 1
+      foreach other $below {
+        if {[dict get $windows $other] >= $clock_window_floor} {
+          set narrow 0
+        }
+      }
+      if {$registers > $clock_vt_register_limit} {
+        lappend vt_lines [format "%s: %s (%s) clocks %d top registers, over the limit; stops here" \
+          $name [$driver getName] $master $registers]
+        break
+      }
+      if {$replacement ne "NULL" && [$replacement getWidth] == [[$driver getMaster] getWidth] && $narrow} {
+        set port_before [worst_port_offset]
+        $driver swapMaster $replacement
+        estimate_parasitics -placement
+        set trial [partition_windows]
+        set kept [expr {[dict get $trial $name] > [dict get $windows $name]
+          && [worst_port_offset] <= max($port_before, $port_skew_target)}]
+        foreach other $partition_names {
+          if {$other ne $name && [dict get $trial $other] < [dict get $windows $other] - 0.5} {
+            set kept 0
+          }
+        }
+        lappend vt_lines [format "%s: %s %s to %s, window %.1f to %.1f ps (partitions below: %s; %d top registers)%s" \
+          $name [$driver getName] $master ${stem}R [dict get $windows $name] [dict get $trial $name] \
+          [join $below ", "] $registers [expr {$kept ? "" : ", not kept"}]]
+        if {$kept} {
+          set windows $trial
+          incr vt_swaps
+        } else {
+          $driver swapMaster [[ord::get_db] findMaster $master]
+          estimate_parasitics -placement
+        }
+      }
+    }
+    set above [$input getNet]
+    if {$above eq "NULL" || [$above getFirstOutput] eq "NULL"} {
+      break
+    }
+    set driver [[$above getFirstOutput] getInst]
+  }
+}
+foreach name $partition_names {
+  lappend vt_lines [format "%s window_ps %.1f to %.1f (floor %.1f)" $name [dict get $vt_starts $name] \
+    [dict get $windows $name] $clock_window_floor]
+}
+lappend vt_lines [format "clock buffers swapped to RVT: %d; worst port offset %.1f ps" $vt_swaps [worst_port_offset]]
+write_report_lines $out/reports/cts_clock_vt.txt $vt_lines
+
 # far registers
 # The tree builder can hang a register on a leaf whose buffer stands far from it: in run top_route_9
 # a crossbar register stood about 103 um from its leaf buffer and the leaf's ten other sinks, and

@@ -90,3 +90,12 @@ set scan_clock_max_buffers 60
 # flow/top/cts.tcl, long wires)
 set clock_wire_limit 10
 set clock_wire_buffer BUFx12f_ASAP7_75t_L
+# a partition pin whose arrival after the registers' mean comes less than this later at SS than at FF
+# has the LVT and SLVT buffers on its path swapped to RVT (see flow/top/cts.tcl, clock threshold
+# voltage by window), each only while at most the register limit of top registers hang below it.
+# At the tree stage of run release_3 the windows were 5.4 ps (partition 0) to 15.4 ps (partition 2),
+# and at global routing of run release_4 0.8 to 1.5 ps less; partition 2's 14.1 ps there left the
+# hold ECO enough room, partition 0's 3.9 ps did not. A leaf clocks tens of registers, a quadrant
+# buffer about a quarter of the top's 6,300.
+set clock_window_floor 15
+set clock_vt_register_limit 100
