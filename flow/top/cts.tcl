@@ -538,7 +538,8 @@ write_report_lines $out/reports/cts_port_registers.txt $port_lines
 # path, from the pin up, take their RVT twin one at a time until the pin's window reaches the floor
 # (settings), each only where every partition pin below the buffer is under the floor, no more
 # than the register limit of top registers hang below it, its window grows, no other pin's window
-# falls and the port registers stay within their target (or the worst offset before).
+# falls, the port registers stay within their target (or the worst offset before) and the worst
+# setup slack at SS stays above zero (or no worse, where it was below).
 proc clock_cone {inst} {
   set partitions {}
   set registers 0
@@ -617,11 +618,13 @@ foreach name $partition_names {
       }
       if {$replacement ne "NULL" && [$replacement getWidth] == [[$driver getMaster] getWidth] && $narrow} {
         set port_before [worst_port_offset]
+        set setup_before [sta::worst_slack -max -corner ss]
         $driver swapMaster $replacement
         estimate_parasitics -placement
         set trial [partition_windows]
         set kept [expr {[dict get $trial $name] > [dict get $windows $name]
-          && [worst_port_offset] <= max($port_before, $port_skew_target)}]
+          && [worst_port_offset] <= max($port_before, $port_skew_target)
+          && [sta::worst_slack -max -corner ss] >= min($setup_before, 0.0)}]
         foreach other $partition_names {
           if {$other ne $name && [dict get $trial $other] < [dict get $windows $other] - 0.5} {
             set kept 0

@@ -95,7 +95,9 @@ set clock_wire_buffer BUFx12f_ASAP7_75t_L
 # voltage by window), each only while at most the register limit of top registers hang below it.
 # At the tree stage of run release_3 the windows were 5.4 ps (partition 0) to 15.4 ps (partition 2),
 # and at global routing of run release_4 0.8 to 1.5 ps less; partition 2's 14.1 ps there left the
-# hold ECO enough room, partition 0's 3.9 ps did not. A leaf clocks tens of registers, a quadrant
-# buffer about a quarter of the top's 6,300.
+# hold ECO enough room, partition 0's 3.9 ps did not. In a scratch tree the leaves above the pins
+# clocked 128 to 137 top registers each, and a quadrant buffer clocks about a quarter of the top's
+# 6,300; in run release_4's scratch session the swap of partition 0's leaf (and of the long-wire
+# buffer above it) left the other endpoints' worst setup at SS unchanged.
 set clock_window_floor 15
-set clock_vt_register_limit 100
+set clock_vt_register_limit 160
