@@ -539,7 +539,8 @@ write_report_lines $out/reports/cts_port_registers.txt $port_lines
 # (settings), each only where every partition pin below the buffer is under the floor, no more
 # than the register limit of top registers hang below it, its window grows, no other pin's window
 # falls, the port registers stay within their target (or the worst offset before) and the worst
-# setup slack at SS stays above zero (or no worse, where it was below).
+# setup slack at SS stays above zero (or no worse, where it was below) within a tolerance
+# (settings).
 proc clock_cone {inst} {
   set partitions {}
   set registers 0
@@ -622,17 +623,27 @@ foreach name $partition_names {
         $driver swapMaster $replacement
         estimate_parasitics -placement
         set trial [partition_windows]
-        set kept [expr {[dict get $trial $name] > [dict get $windows $name]
-          && [worst_port_offset] <= max($port_before, $port_skew_target)
-          && [sta::worst_slack -max -corner ss] >= min($setup_before, 0.0)}]
+        set port_after [worst_port_offset]
+        set setup_after [sta::worst_slack -max -corner ss]
+        set reasons {}
+        if {[dict get $trial $name] <= [dict get $windows $name]} {
+          lappend reasons "window"
+        }
+        if {$port_after > max($port_before, $port_skew_target)} {
+          lappend reasons [format "port offset %.1f to %.1f ps" $port_before $port_after]
+        }
+        if {$setup_after < min($setup_before, 0.0) - $clock_vt_setup_tolerance} {
+          lappend reasons [format "setup %.1f to %.1f ps" $setup_before $setup_after]
+        }
         foreach other $partition_names {
           if {$other ne $name && [dict get $trial $other] < [dict get $windows $other] - 0.5} {
-            set kept 0
+            lappend reasons [format "%s window %.1f to %.1f ps" $other [dict get $windows $other] [dict get $trial $other]]
           }
         }
+        set kept [expr {![llength $reasons]}]
         lappend vt_lines [format "%s: %s %s to %s, window %.1f to %.1f ps (partitions below: %s; %d top registers)%s" \
           $name [$driver getName] $master ${stem}R [dict get $windows $name] [dict get $trial $name] \
-          [join $below ", "] $registers [expr {$kept ? "" : ", not kept"}]]
+          [join $below ", "] $registers [expr {$kept ? "" : ", not kept: [join $reasons {, }]"}]]
         if {$kept} {
           set windows $trial
           incr vt_swaps

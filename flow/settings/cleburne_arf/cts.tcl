@@ -101,3 +101,8 @@ set clock_wire_buffer BUFx12f_ASAP7_75t_L
 # buffer above it) left the other endpoints' worst setup at SS unchanged.
 set clock_window_floor 15
 set clock_vt_register_limit 160
+# the worst setup slack at SS may fall this much with a swap: each swap loads the buffer above it
+# differently, and on the tree of commit 79fff6a the long-wire buffer of partition 0 (window 10.2 to
+# 16.3 ps) was not kept for 0.11 ps that it took from partition 1's tensor inputs at -1.09 ps,
+# before the stage's setup repair (which ended at +10.8 ps)
+set clock_vt_setup_tolerance 2
