@@ -90,19 +90,3 @@ set scan_clock_max_buffers 60
 # flow/top/cts.tcl, long wires)
 set clock_wire_limit 10
 set clock_wire_buffer BUFx12f_ASAP7_75t_L
-# a partition pin whose arrival after the registers' mean comes less than this later at SS than at FF
-# has the LVT and SLVT buffers on its path swapped to RVT (see flow/top/cts.tcl, clock threshold
-# voltage by window), each only while at most the register limit of top registers hang below it.
-# At the tree stage of run release_3 the windows were 5.4 ps (partition 0) to 15.4 ps (partition 2),
-# and at global routing of run release_4 0.8 to 1.5 ps less; partition 2's 14.1 ps there left the
-# hold ECO enough room, partition 0's 3.9 ps did not. In a scratch tree the leaves above the pins
-# clocked 128 to 137 top registers each, and a quadrant buffer clocks about a quarter of the top's
-# 6,300; in run release_4's scratch session the swap of partition 0's leaf (and of the long-wire
-# buffer above it) left the other endpoints' worst setup at SS unchanged.
-set clock_window_floor 15
-set clock_vt_register_limit 160
-# the worst setup slack at SS may fall this much with a swap: each swap loads the buffer above it
-# differently, and on the tree of commit 79fff6a the long-wire buffer of partition 0 (window 10.2 to
-# 16.3 ps) was not kept for 0.11 ps that it took from partition 1's tensor inputs at -1.09 ps,
-# before the stage's setup repair (which ended at +10.8 ps)
-set clock_vt_setup_tolerance 2
