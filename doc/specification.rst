@@ -554,7 +554,12 @@ FF as at SS, which leaves its tensor inputs no window between setup at SS and ho
 (partitions 0 and 1 in run release_2, behind 30.7 and 26.2 ps of wire at FF). Before the
 trims, each wire over 10 ps at FF on a pin's path gets a buffer midway, driving only the
 next buffer on that path (scratch run release_3: the SS-minus-FF difference of those two
-pins grew from 1.6 and 2.9 ps to 5.4 and 9.1 ps at the tree stage).
+pins grew from 1.6 and 2.9 ps to 5.4 and 9.1 ps at the tree stage). Swapping the
+LVT buffers on a pin's path to their RVT twins does not widen its window for the hold
+ECO: on run release_5's routed top, partition 0's leaf and long-wire buffers in RVT
+moved its pin 2.1 and 2.4 times as much at SS as at FF, about the trade of a hold delay
+cell, and its tensor write inputs ended the hold ECO's first pass at -5.7 ps of hold at FF,
+against -2.4 ps in run release_4 without the swaps.
 
 In shift mode both clock muxes pass ``scan_clk``. During the whole shift the tester
 holds ``rst_n`` and ``presetn`` high, so both resets stay released and the reset

@@ -280,6 +280,24 @@ the record's description.
      - 0
      - 0 after five passes
      - 81.5% of the top's rows (grt)
+   * - release_5
+     - partition
+     - ``make signoff``'s partition run on an empty build folder (commit 6ef7b4f; stages unchanged to 6c92fe8): SIGNOFF PASS, the figures of run release_4
+     - +8.19 ps (sign-off)
+     - 0
+     - +4.71 ps (sign-off)
+     - 0
+     - 0
+     - 51.9% (route stage)
+   * - release_5
+     - top
+     - ``make signoff-top`` on commit 6c92fe8, with the tree's clock threshold-voltage step by window (ten buffers to RVT; taken out after this run)
+     - +10.7 ps (tree), -13.5 ps (grt), +11.6 ps (ECO stage), +0.96 ps (after the hold ECO's first pass)
+     - -2,905 ps (grt)
+     - -1.9 ps (grt), -21.8 ps (ECO stage), -5.70 ps (after pass 1; shift -7.35 ps)
+     - 0
+     - 0 after five passes
+     - 81.5% of the top's rows (grt)
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of

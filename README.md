@@ -15,7 +15,7 @@ scoreboard, and has an APB register block.
 
 Release 1.0 has not been made, and the macro is not signed off: run release_4, `make signoff`
 from an empty build folder on commit 39790db, ended the top's sign-off run in `SIGNOFF FAIL` on
-timing slack alone, by less than 1.3 ps.
+timing slack alone, by less than 1.3 ps. The top's flow as committed is that run's.
 
 - Run release_4 (`make signoff` from an empty build folder, commit 39790db): the partition
   ends its whole sign-off run in `SIGNOFF PASS` with the figures of run release_1 (setup
@@ -30,10 +30,17 @@ timing slack alone, by less than 1.3 ps.
 - Flat timing on run release_4's final netlists reads the same endpoints within 1.4 ps of
   sign-off (func setup -1.4 ps, shift hold -1.8 ps), where run top_route_11 differed by up to
   5 ps before the port buffer.
-- Cause of the misses: partition 0's clock pin has the least window between setup at SS and
-  hold at FF, and the hold ECO's delay cells cost about 2.3 ps of setup for each ps of hold. In
-  a scratch session, two of its clock path's LVT buffers swapped to RVT each gave 12 to 17 ps of
-  setup for each ps of hold (run release_4's record). The flow does not do this yet.
+- Cause of the misses: partition 0's clock pin has the least room of the eight. The hold ECO's
+  delay cells cost about 2.3 ps of setup at SS for each ps of hold at FF, and after routing its
+  tensor write inputs' setup at SS plus 2.3 times their hold at FF falls short of the margins
+  (run release_5: -15.1 ps at worst before the hold ECO, partition 7's next at -1.5 ps).
+- Run release_5 added a tree step that swapped the LVT buffers on the partition pins' clock
+  paths to RVT where a pin came less than 15 ps later after the registers' mean at SS than at
+  FF (ten buffers). On the routed top each such swap moved partition 0's pin only 2.1 to 2.4
+  times as much at SS as at FF, about a delay cell's trade, and partition 0's tensor inputs read
+  hold -21.7 ps at FF with +45.9 ps of setup at SS before the hold ECO, which left them at
+  -5.7 ps after its first pass (run release_4: -2.40 ps). The step was taken out again; the
+  flow has no fix for partition 0 yet.
 - The last top that passed its whole sign-off run is run top_route_11 (setup +0.66 ps at SS,
   hold +1.38 ps at FF), built stage by stage on an older partition without the port buffer.
   The hand-off views have not been built from a signed-off build of one commit.
