@@ -53,6 +53,144 @@ proc write_report_lines {path lines} {
   puts [join $lines \n]
 }
 
+# partition pins on far branches
+# The tree builder can hang a partition pin on a branch across the die: in run release_6 partition
+# 0's pin, at x = 75 um, took its clock from a level-2 buffer at x = 211 um, over 136 um of clock
+# wire split by the long-wire buffer below (21.4 ps of wire at FF and 28.7 ps at SS on the pin's
+# path, placement parasitics), while a level-2 buffer of the left half's tree stood 17 um from the
+# pin. A wire's delay is the same at SS and FF, and sign-off times a tensor input's setup at SS and
+# its hold at FF, where a hold delay cell costs about 2.3 ps of setup for each ps of hold
+# (clock_hold_trade): so the input can be closed while its setup at SS plus 2.3 times its hold at
+# FF covers the margins, and each ps of wire on the pin's path takes 1.3 ps from that sum. A pin
+# whose path carries a wire over the long-wire limit is tried on each buffer of its clock's tree
+# within a distance of the pin, through a driver of its own at the pin; the source that gains the
+# sum most once the trims below have brought the pin back to its target, counting the trims' delay
+# buffers at their SS-to-FF ratio, stays if it gains more than a floor and leaves the pin no later
+# at either corner, and no more than a few trims early. In run release_7 partition 0 was so fed
+# from the left half's level-2 buffer, and the worst sum of its tensor inputs at the hold ECO's
+# first reading rose from -14.7 ps (run release_6) to +24.7 ps; partition 1's fell from +3.9 to
+# -8.5 ps, since its own long wire, on the net that partition 0 left, read 26.3 ps at FF where it
+# had read 11.3 ps with partition 0's long-wire buffer on that net.
+set branch_lines {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# the instance at the top of a path that climbs through buffer inputs: the clock's root cell
+proc clock_path_top {inst} {
+  while 1 {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      return $inst
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+  }
+}
+# what a move gains in setup at SS plus the trade times hold at FF, the trims counted
+proc branch_gain {ss_change ff_change} {
+  set trade $::clock_hold_trade
+  set ratio $::clock_trim_ratio
+  return [expr {$ss_change - $trade * $ff_change + ($trade - $ratio) / (1.0 + $ratio) * ($ss_change + $ff_change)}]
+}
+foreach name [concat $north_row $south_row] {
+  set pin_iterm [[$block findInst $name] findITerm clk]
+  set box [$pin_iterm getBBox]
+  set pin_x [expr {[$box xCenter] / double($dbu)}]
+  set pin_y [expr {[$box yCenter] / double($dbu)}]
+  # the path up to the root: its worst wire at FF and its buffers
+  set iterm $pin_iterm
+  set load_pin [get_pins $name/clk]
+  set worst_wire 0.0
+  set path {}
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set driver [$output getInst]
+    lappend path $driver
+    sta::worst_slack_cmd max
+    set wire [expr {[pin_arrival $load_pin ff] - [pin_arrival [get_pins [$driver getName]/Y] ff]}]
+    set worst_wire [expr {max($worst_wire, $wire)}]
+    set iterm [$driver findITerm A]
+    set load_pin [get_pins [$driver getName]/A]
+  }
+  if {![llength $path] || $worst_wire <= $clock_wire_limit} {
+    continue
+  }
+  set top [clock_path_top [lindex $path 0]]
+  # the buffers of the same tree near the pin, off its own path
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]
+        || [lsearch -exact $path $inst] >= 0 || [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    set location [$inst getLocation]
+    set distance [expr {abs([lindex $location 0] / double($dbu) - $pin_x) + abs([lindex $location 1] / double($dbu) - $pin_y)}]
+    if {$distance <= $clock_branch_distance && [clock_path_top $inst] eq $top} {
+      lappend candidates [list $inst $distance]
+    }
+  }
+  # each trial times the whole top again, so only the nearest few come early enough at FF to leave
+  # room for the pin's driver
+  set pin [get_pins $name/clk]
+  sta::worst_slack_cmd max
+  set before [list [pin_arrival $pin ss] [pin_arrival $pin ff]]
+  set early {}
+  foreach candidate [lsort -real -index 1 $candidates] {
+    if {[pin_arrival [get_pins [[lindex $candidate 0] getName]/Y] ff] <= [lindex $before 1] - $clock_branch_room} {
+      lappend early $candidate
+    }
+  }
+  set candidates [lrange $early 0 [expr {$clock_branch_trials - 1}]]
+  if {![llength $candidates]} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $clock_pin_driver -load_pins $pin -location [list $pin_x $pin_y] \
+    -buffer_name clock_branch_[llength $branch_lines] -net_name clock_branch_[llength $branch_lines]_net]
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+  set own_net [$input getNet]
+  set best ""
+  set best_gain $clock_branch_gain_floor
+  set best_line ""
+  foreach candidate $candidates {
+    lassign $candidate inst distance
+    $input disconnect
+    $input connect [[$inst findITerm Y] getNet]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set ss_change [expr {[pin_arrival $pin ss] - [lindex $before 0]}]
+    set ff_change [expr {[pin_arrival $pin ff] - [lindex $before 1]}]
+    set gain [branch_gain $ss_change $ff_change]
+    if {$ss_change <= 0 && $ff_change <= 0 && $ff_change >= -$clock_branch_max_lead && $gain > $best_gain} {
+      set best $inst
+      set best_gain $gain
+      set best_line [format "%s, %.0f um away: pin %+.1f ps at SS and %+.1f ps at FF, gain %.1f ps" \
+        [$inst getName] $distance $ss_change $ff_change $gain]
+    }
+  }
+  $input disconnect
+  if {$best eq ""} {
+    # the parasitics follow the reconnection before the buffer goes (EST-0104 otherwise)
+    $input connect $own_net
+    estimate_parasitics -placement
+    remove_buffers [list $buffer]
+    estimate_parasitics -placement
+    lappend branch_lines [format "%s: %.1f ps of wire at FF at most on its path; %d buffers tried, none gains over %.1f ps" \
+      $name $worst_wire [llength $candidates] $clock_branch_gain_floor]
+    continue
+  }
+  $input connect [[$best findITerm Y] getNet]
+  estimate_parasitics -placement
+  lappend branch_lines [format "%s: %.1f ps of wire at FF at most on its path; %d buffers tried; fed from %s by %s %s" \
+    $name $worst_wire [llength $candidates] $best_line $clock_pin_driver [get_full_name $buffer]]
+}
+lappend branch_lines "partition pins fed from a nearer tree buffer: [llength [lsearch -all $branch_lines {* fed from *}]]"
+write_report_lines $out/reports/cts_clock_branches.txt $branch_lines
+
 # long wires on the partition pins' branches
 # the kit has one set of RC rules, so a wire's delay is the same at every corner, while a cell's
 # grows about 1.6 times from FF to SS, as the registers' mean does. In run release_2 the tree left
@@ -63,41 +201,63 @@ proc write_report_lines {path lines} {
 # trims below then bring the pin back to its target. In the scratch run release_3 four wires got
 # one (partition 0's: 33.1 ps of wire at FF, 43.3 ps with the buffer), and at the tree stage the
 # pins of partitions 0, 1 and 7 came 5.4, 9.1 and 11.1 ps later after the mean at SS than at FF
-# (run release_2: 1.6, 2.9 and 5.3 ps).
+# (run release_2: 1.6, 2.9 and 5.3 ps). Each half is split again while over the limit, to a depth
+# (settings); the pin's own wire counts too.
 set wire_lines {}
+set wire_buffers 0
+proc clock_wire_delay {driver_pin load_pin} {
+  sta::worst_slack_cmd max
+  return [expr {[pin_arrival $load_pin ff] - [pin_arrival $driver_pin ff]}]
+}
+proc inst_xy {inst} {
+  set location [$inst getLocation]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+}
+# the wire from a driver to one load: a buffer midway while it is over the limit, and each half so
+# again, to the depth set
+proc split_clock_wire {name driver load_pin load_xy depth} {
+  set driver_pin [get_pins [$driver getName]/Y]
+  set wire [clock_wire_delay $driver_pin $load_pin]
+  if {$wire <= $::clock_wire_limit || $depth >= $::clock_wire_depth} {
+    return
+  }
+  lassign [inst_xy $driver] x0 y0
+  lassign $load_xy x1 y1
+  set location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  set buffer [insert_buffer -buffer_cell $::clock_wire_buffer -load_pins $load_pin -location $location \
+    -buffer_name clock_wire_$::wire_buffers -net_name clock_wire_${::wire_buffers}_net]
+  incr ::wire_buffers
+  estimate_parasitics -placement
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  set after [clock_wire_delay $driver_pin $load_pin]
+  lappend ::wire_lines [format "%s: %s to %s, %.1f ps of wire at FF, %.1f ps with %s %s midway" \
+    $name [$driver getName] [get_full_name $load_pin] $wire $after $::clock_wire_buffer [$inst getName]]
+  # the half after the buffer, then the one before it
+  split_clock_wire $name $inst $load_pin $load_xy [expr {$depth + 1}]
+  split_clock_wire $name $driver [get_pins [$inst getName]/A] $location [expr {$depth + 1}]
+}
 foreach name [concat $north_row $south_row] {
   set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
-  # the path from the pin up to the tree's root, one buffer input at a time
-  set sink [[[$iterm getNet] getFirstOutput] getInst]
-  while {$sink ne "NULL"} {
-    set input [$sink findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+  # the path from the pin up to the tree's root, one wire at a time, the pin's own first
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set load_xy [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  set load_pin [get_pins $name/clk]
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
       break
     }
-    set net [$input getNet]
     set output [$net getFirstOutput]
     if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
       break
     }
     set driver [$output getInst]
-    set load_pin [get_pins [$sink getName]/A]
-    sta::worst_slack_cmd max
-    set wire [expr {[pin_arrival $load_pin ff] - [pin_arrival [get_pins [$driver getName]/Y] ff]}]
-    if {$wire > $clock_wire_limit} {
-      set from [$driver getLocation]
-      set to [$sink getLocation]
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set location [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0 / $dbu}] \
-        [expr {([lindex $from 1] + [lindex $to 1]) / 2.0 / $dbu}]]
-      insert_buffer -buffer_cell $clock_wire_buffer -load_pins $load_pin -location $location \
-        -buffer_name clock_wire_[llength $wire_lines] -net_name clock_wire_[llength $wire_lines]_net
-      estimate_parasitics -placement
-      sta::worst_slack_cmd max
-      set after [expr {[pin_arrival $load_pin ff] - [pin_arrival [get_pins [$driver getName]/Y] ff]}]
-      lappend wire_lines [format "%s: %s to %s, %.1f ps of wire at FF, %.1f ps with %s midway" \
-        $name [$driver getName] [$sink getName] $wire $after $clock_wire_buffer]
-    }
-    set sink $driver
+    split_clock_wire $name $driver $load_pin $load_xy 0
+    set iterm [$driver findITerm A]
+    set load_pin [get_pins [$driver getName]/A]
+    set load_xy [inst_xy $driver]
   }
 }
 lappend wire_lines "clock wires over $clock_wire_limit ps at FF on the partition pins' paths: [llength $wire_lines]"

@@ -90,3 +90,23 @@ set scan_clock_max_buffers 60
 # flow/top/cts.tcl, long wires)
 set clock_wire_limit 10
 set clock_wire_buffer BUFx12f_ASAP7_75t_L
+# each half of a split wire is split again while over the limit, to this depth (1: one buffer a
+# wire)
+set clock_wire_depth 1
+# a partition pin whose path has such a wire is tried on each buffer of its tree within this distance
+# (um), through a driver of its own (see flow/top/cts.tcl, far branches); a source stays if it gains
+# the pin's tensor inputs more than the floor (ps) in setup at SS plus the trade times hold at FF, with
+# the trims' delay buffers counted at the ratio (in a scratch session on run release_6's tree the
+# trims' BUFx2 in LVT and RVT took 1.8 and 2.0 times as long at SS as at FF)
+set clock_branch_distance 40
+# of them, the nearest few whose output comes at least this much before the pin at FF (ps), since
+# each trial times the whole top again: the pin driver takes 11 to 13 ps at FF on that tree
+set clock_branch_trials 3
+set clock_branch_room 15
+# and a source may bring the pin at most this much earlier at FF (ps), about three of the trims'
+# delay buffers: in the first trial of the step (run release_7) partition 1's pin, fed from a delay
+# buffer 14 um away, came 75 ps earlier at FF and would have needed six
+set clock_branch_max_lead 30
+set clock_branch_gain_floor 2
+set clock_hold_trade 2.3
+set clock_trim_ratio 1.8
