@@ -71,6 +71,34 @@ proc write_report_lines {path lines} {
 # first reading rose from -14.7 ps (run release_6) to +24.7 ps; partition 1's fell from +3.9 to
 # -8.5 ps, since its own long wire, on the net that partition 0 left, read 26.3 ps at FF where it
 # had read 11.3 ps with partition 0's long-wire buffer on that net.
+# the stages of a partition pin's clock path, from the pin up to the tree's root: each buffer with
+# the pin that it drives on the path and that pin's location (um)
+proc pin_clock_path {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [[$block findInst $name] findITerm clk]
+  set box [$iterm getBBox]
+  set load_xy [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  set load_pin [get_pins $name/clk]
+  set stages {}
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set driver [$output getInst]
+    lappend stages [list $driver $load_pin $load_xy]
+    set iterm [$driver findITerm A]
+    set load_pin [get_pins [$driver getName]/A]
+    set location [$driver getLocation]
+    set load_xy [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+  }
+  return $stages
+}
 set branch_lines {}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -91,31 +119,17 @@ proc branch_gain {ss_change ff_change} {
   return [expr {$ss_change - $trade * $ff_change + ($trade - $ratio) / (1.0 + $ratio) * ($ss_change + $ff_change)}]
 }
 foreach name [concat $north_row $south_row] {
-  set pin_iterm [[$block findInst $name] findITerm clk]
-  set box [$pin_iterm getBBox]
-  set pin_x [expr {[$box xCenter] / double($dbu)}]
-  set pin_y [expr {[$box yCenter] / double($dbu)}]
   # the path up to the root: its worst wire at FF and its buffers
-  set iterm $pin_iterm
-  set load_pin [get_pins $name/clk]
+  set stages [pin_clock_path $name]
+  lassign [lindex $stages 0 2] pin_x pin_y
   set worst_wire 0.0
   set path {}
-  while 1 {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      break
-    }
-    set output [$net getFirstOutput]
-    if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
-      break
-    }
-    set driver [$output getInst]
+  foreach stage $stages {
+    lassign $stage driver load_pin
     lappend path $driver
     sta::worst_slack_cmd max
     set wire [expr {[pin_arrival $load_pin ff] - [pin_arrival [get_pins [$driver getName]/Y] ff]}]
     set worst_wire [expr {max($worst_wire, $wire)}]
-    set iterm [$driver findITerm A]
-    set load_pin [get_pins [$driver getName]/A]
   }
   if {![llength $path] || $worst_wire <= $clock_wire_limit} {
     continue
@@ -238,26 +252,11 @@ proc split_clock_wire {name driver load_pin load_xy depth} {
   split_clock_wire $name $driver [get_pins [$inst getName]/A] $location [expr {$depth + 1}]
 }
 foreach name [concat $north_row $south_row] {
-  set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
-  # the path from the pin up to the tree's root, one wire at a time, the pin's own first
-  set box [$iterm getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set load_xy [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-  set load_pin [get_pins $name/clk]
-  while 1 {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      break
-    }
-    set output [$net getFirstOutput]
-    if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
-      break
-    }
-    set driver [$output getInst]
+  # the path from the pin up to the tree's root, one wire at a time, the pin's own first; a split
+  # changes only the net below the stage's buffer, so the stages are read once
+  foreach stage [pin_clock_path $name] {
+    lassign $stage driver load_pin load_xy
     split_clock_wire $name $driver $load_pin $load_xy 0
-    set iterm [$driver findITerm A]
-    set load_pin [get_pins [$driver getName]/A]
-    set load_xy [inst_xy $driver]
   }
 }
 lappend wire_lines "clock wires over $clock_wire_limit ps at FF on the partition pins' paths: [llength $wire_lines]"
