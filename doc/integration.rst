@@ -278,9 +278,9 @@ Open items
 ----------
 
 Every item that is not met stands in ``signoff/pending`` with its figure and cause, and
-the README's status says whether the macro is signed off. At the time of writing two
-items of the top's ``slack`` check are open, ``setup/func/SS`` and ``hold/shift/FF``; the
-README gives their figures.
+the README's status says whether the macro is signed off. At the time of writing three
+items of the top's ``slack`` check are open, ``setup/func/SS``, ``hold/func/FF`` and
+``hold/shift/FF``; the README gives their figures.
 
 Routing
 -------

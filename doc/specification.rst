@@ -558,8 +558,16 @@ pins grew from 1.6 and 2.9 ps to 5.4 and 9.1 ps at the tree stage). Swapping the
 LVT buffers on a pin's path to their RVT twins does not widen its window for the hold
 ECO: on run release_5's routed top, partition 0's leaf and long-wire buffers in RVT
 moved its pin 2.1 and 2.4 times as much at SS as at FF, about the trade of a hold delay
-cell, and its tensor write inputs ended the hold ECO's first pass at -5.7 ps of hold at FF,
-against -2.4 ps in run release_4 without the swaps.
+cell. What the hold ECO needs is each tensor input's setup at SS plus 2.3 times its hold
+at FF, since a delay cell trades about 2.3 ps of setup for each ps of hold, and each ps of
+wire on a pin's path takes 1.3 ps from that sum. The tree builder hung partition 0's pin on
+a level-2 buffer across the die (run release_6: 136 um of wire, the sum at -14.7 ps after
+routing); so, before the long-wire split, a pin whose path carries a wire over 10 ps at FF
+is tried on the nearest few buffers of its tree within 40 um, through a driver of its own,
+and takes the one that gains the sum most once the trims have brought it back, if any
+gains over 2 ps without bringing the pin more than 30 ps earlier at FF. In run release_7
+this fed partition 0 from the left half's tree (the sum +24.7 ps), and partition 1, whose
+own long wire then grew from 11.3 to 26.3 ps at FF, became the worst at -8.5 ps.
 
 In shift mode both clock muxes pass ``scan_clk``. During the whole shift the tester
 holds ``rst_n`` and ``presetn`` high, so both resets stay released and the reset

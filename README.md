@@ -13,9 +13,13 @@ scoreboard, and has an APB register block.
 
 ## Status
 
-Release 1.0 has not been made, and the macro is not signed off: run release_4, `make signoff`
-from an empty build folder on commit 39790db, ended the top's sign-off run in `SIGNOFF FAIL` on
-timing slack alone, by less than 1.3 ps. The top's flow as committed is that run's.
+Release 1.0 has not been made, and the macro is not signed off. The last sign-off run of the
+top is run release_4, `make signoff` from an empty build folder on commit 39790db, which ended
+in `SIGNOFF FAIL` on timing slack alone, by less than 1.3 ps. The same flow does not give the
+same top on another machine: a clean-checkout `make signoff` of commit 219df78 (release_4's
+flow) was reported from two other machines failing `hold/func/FF` as well, by 1.6 ps. The top's
+flow as committed adds the tree's far-branch step of run release_7, which has not been through
+sign-off.
 
 - Run release_4 (`make signoff` from an empty build folder, commit 39790db): the partition
   ends its whole sign-off run in `SIGNOFF PASS` with the figures of run release_1 (setup
@@ -23,24 +27,31 @@ timing slack alone, by less than 1.3 ps. The top's flow as committed is that run
   partition's clock port buffer and with the tree's long-wire step, went to its GDS without
   overflow or router violations. Its sign-off run passed 27 checks, among them drc, lvs, IR
   drop (1.09% VDD, 1.29% VSS), clock slew (39.7 ps), port skew (31.9 ps) and the outline
-  (67,615 um2). It failed on two items of `slack`, each with its row in `signoff/pending`:
-  `setup/func/SS`, -0.016 ps on one of partition 7's tensor write inputs, and `hold/shift/FF`,
-  -1.2 ps on eight of partition 0's. Its other 28 slack items passed, `hold/func/FF` by
-  +0.028 ps. `runs/signoff.csv` holds both levels' figures from this run.
+  (67,615 um2). It failed on two items of `slack`: `setup/func/SS`, -0.016 ps on one of
+  partition 7's tensor write inputs, and `hold/shift/FF`, -1.2 ps on eight of partition 0's.
+  `hold/func/FF` passed by +0.028 ps. `runs/signoff.csv` holds both levels' figures from this
+  run.
+- Run release_6 (`make signoff` from an empty build folder on commit 219df78, this project's
+  machine, stopped in the hold ECO's second pass): the partition repeats run release_4 to the
+  last figure; the top's tree nearly does (setup -0.8 ps, hold -17.8 ps), but from there the
+  figures part (setup at global routing -6.6 ps against -23.1 ps). After the hold ECO's first
+  pass it read functional hold -6.1 ps at FF on partition 0 (the flow's own estimate).
+- Cause of the misses: the hold ECO's delay cells cost about 2.3 ps of setup at SS for each ps
+  of hold at FF, so a tensor write input can be closed only while its setup at SS plus 2.3
+  times its hold at FF covers the margins. After routing, the worst partition's inputs fall
+  below zero on that measure (run release_6: partition 0, -14.7 ps, from a clock pin fed over
+  136 um of wire from a level-2 buffer across the die).
+- Run release_7 (the committed flow, on run release_6's placement, stopped in the hold ECO)
+  fed partition 0's pin from the left half's level-2 buffer, 17 um away, through the tree's
+  far-branch step. Partition 0's worst measure rose from -14.7 to +24.7 ps, but partition 1's
+  fell from +3.9 to -8.5 ps, its own long wire having grown from 11.3 to 26.3 ps at FF, so the
+  top's worst went from -14.7 to -8.5 ps and `hold/func/FF` is still expected to fail.
+- Run release_5's tree step swapped the LVT buffers on the partition pins' clock paths to RVT
+  where a pin's window was narrow; on the routed top each swap moved partition 0's pin only 2.1
+  to 2.4 times as much at SS as at FF, about a delay cell's trade. The step was taken out.
 - Flat timing on run release_4's final netlists reads the same endpoints within 1.4 ps of
   sign-off (func setup -1.4 ps, shift hold -1.8 ps), where run top_route_11 differed by up to
   5 ps before the port buffer.
-- Cause of the misses: partition 0's clock pin has the least room of the eight. The hold ECO's
-  delay cells cost about 2.3 ps of setup at SS for each ps of hold at FF, and after routing its
-  tensor write inputs' setup at SS plus 2.3 times their hold at FF falls short of the margins
-  (run release_5: -15.1 ps at worst before the hold ECO, partition 7's next at -1.5 ps).
-- Run release_5 added a tree step that swapped the LVT buffers on the partition pins' clock
-  paths to RVT where a pin came less than 15 ps later after the registers' mean at SS than at
-  FF (ten buffers). On the routed top each such swap moved partition 0's pin only 2.1 to 2.4
-  times as much at SS as at FF, about a delay cell's trade, and partition 0's tensor inputs read
-  hold -21.7 ps at FF with +45.9 ps of setup at SS before the hold ECO, which left them at
-  -5.7 ps after its first pass (run release_4: -2.40 ps). The step was taken out again; the
-  flow has no fix for partition 0 yet.
 - The last top that passed its whole sign-off run is run top_route_11 (setup +0.66 ps at SS,
   hold +1.38 ps at FF), built stage by stage on an older partition without the port buffer.
   The hand-off views have not been built from a signed-off build of one commit.
@@ -51,7 +62,7 @@ the table and recorded in `runs/`.
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, routed | 943 ps at SS, hold at FF | WNS +8.2 ps, hold +4.7 ps (sign-off; `--release` on the same figures in run release_1) | release_4 |
-| Core clock, top, routed | 943 ps at SS, hold at FF | **not met**: WNS -0.016 ps (1 endpoint), hold -1.2 ps at FF in shift mode (8 endpoints), +0.03 ps in func (sign-off, SIGNOFF FAIL) | release_4 |
+| Core clock, top, routed | 943 ps at SS, hold at FF | **not met**: WNS -0.016 ps (1 endpoint), hold -1.2 ps at FF in shift mode (8 endpoints), +0.03 ps in func (sign-off, SIGNOFF FAIL); func hold -6.1 ps at FF after the hold ECO's first pass (flow's estimate, release_6; -1.6 ps in sign-off as reported from two other machines) | release_4, release_6 |
 | Core clock, top, routed, earlier flow | 943 ps at SS, hold at FF | WNS +0.66 ps, hold +1.38 ps (sign-off, both modes; partition without the port buffer) | top_route_11 |
 | Drain throughput | 2.0 cycles per row at most | 2.000 | bench workload |
 | Tensor accesses per partition | 2.0 per cycle at least | 2.000 | bench workload |
