@@ -298,6 +298,33 @@ the record's description.
      - 0
      - 0 after five passes
      - 81.5% of the top's rows (grt)
+   * - release_6
+     - partition
+     - ``make signoff`` from an empty build folder on commit 219df78 (run release_4's flow), this project's machine: SIGNOFF PASS, the figures of run release_4
+     - +8.19 ps (sign-off)
+     - 0
+     - +4.71 ps (sign-off)
+     - 0
+     - 0
+     - 51.9% (route stage)
+   * - release_6
+     - top
+     - the same ``make signoff``, stopped in the hold ECO's second pass (no sign-off run); the top's figures part from run release_4's after the tree
+     - -0.8 ps (tree), -6.6 ps (grt), +11.6 ps (routed), +0.60 ps (after the hold ECO's first pass)
+     - -1,164 ps (grt)
+     - -8.2 ps (grt), -23.8 ps (routed), -6.14 ps (after pass 1; shift -8.4 ps)
+     - 0
+     - 0 after seven passes
+     - 81.5% of the top's rows (grt)
+   * - release_7
+     - top
+     - the tree's far-branch step (commit 6da2cfa) on run release_6's placement, through detailed routing and the ECO stage, stopped in the hold ECO's first pass (no sign-off run)
+     - -5.5 ps (tree), -23.7 ps (grt), +9.9 ps (routed)
+     - -5,575 ps (grt)
+     - +3.9 ps (grt), -24.2 ps (routed)
+     - 0
+     - 0 after seven passes
+     - 81.4% of the top's rows (grt)
 
 Records of the own checks on a run's final netlists, beside the table:
 checks_top_route_3 (power windows and targets on the final netlists and parasitics of
