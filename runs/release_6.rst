@@ -124,8 +124,9 @@ inputs, ps:
 
 Partition 0's -14.7 ps is run release_5's -15.1 ps almost to the figure, although run
 release_5 carried the tree's clock threshold-voltage step and this run does not: the step's
-comparison with run release_4 (-5.70 against -2.40 ps after the first pass) set two machines
-side by side, and does not show what the step did. What stands from run release_5 is its own
+comparison with run release_4 (-5.70 against -2.40 ps after the first pass) set side by side
+two runs whose top figures need not repeat from one session's machine to the next (release_4's
+and release_5's machines were not recorded), and does not show what the step did. What stands from run release_5 is its own
 scratch reading on one database, that each swap moved partition 0's pin 2.1 to 2.4 times as
 much at SS as at FF.
 
